@@ -1,0 +1,378 @@
+Back-to-back Bhabha veto: specification
+=======================================
+
+The back-to-back Bhabha veto (BBV) looks at all 576 trigger cells of the
+calorimeter, 12 theta rows by 48 phi columns, once every 72 cycles of the
+133.3 MHz core clock. It finds clusters, corrects them to the centre-of-mass
+frame, and flags maps with a back-to-back pair of clusters so that the
+global trigger can prescale Bhabha scattering. It is the only such block on
+the chip.
+
+The block is built as four identical sector partitions (``bbv_sector``,
+instances ``u_sector0`` to ``u_sector3``), each hardened once and placed
+four times, and a top (``bbv_top``) that holds the partitions, the pair
+matcher, the veto logic, the snapshot log, the register port and MBIST
+sequencing. What is seen at the pins and registers is in
+``doc/interface.rst``. This document explains how the design does it.
+
+
+Data flow
+---------
+
+Each sector takes one phi quadrant on a 32-bit link, two cells a cycle, a
+full map every 72 cycles. The four links are cycle-aligned. In each sector
+the map is written into three two-port banks, scanned by a 3x3 window two
+cells a cycle, and every seed becomes a cluster: a 3x3 energy sum and a lab
+theta code, then a lookup that gives the centre-of-mass theta, an energy
+scale and a region. The sorter keeps the highest clusters of the map and
+sends them to the top at map end. The top registers all 12 clusters, tests
+every cross-sector pair, reduces the matches into four topology classes,
+prescales each class and drives the veto word and cluster summary out of
+the east edge.
+
+Sector units, in data-flow order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - job
+   * - ``u_link_rx``
+     - ``sector_link_rx``
+     - input register at the west pins, row and word counters, error
+       checks, writes port A of the banks, map start and end pulses
+   * - ``u_bank0`` to ``u_bank2``
+     - ``sram_2p_256x32``
+     - map banks: row r in bank r mod 3 at address {r div 3, word}
+   * - ``u_edge``
+     - ``sector_edge_xchg``
+     - sends local columns 0 and 11 to the neighbours and stores theirs, a
+       row each
+   * - ``u_finder``
+     - ``sector_seed_finder``
+     - reads the three banks on port B, tests two cells a cycle for a
+       local maximum over threshold, 3x3 sum, lab theta code
+   * - ``u_lookup``
+     - ``sram_1p_256x32``
+     - boost lookup
+   * - ``u_boost``
+     - ``sector_boost``
+     - one lookup read a seed, energy scaling, lookup arbitration
+   * - ``u_sorter``
+     - ``sector_sorter``
+     - keeps the N highest corrected energies of the map
+   * - ``u_cfg``
+     - ``sector_cfg``
+     - configuration bus slave: link status, lookup access, BIST results
+   * - ``u_mbist``
+     - ``sector_mbist``
+     - March C- engine for the sector's four macros
+
+Top units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - job
+   * - ``u_reg_port``
+     - ``top_reg_port``
+     - ``reg_clk`` side of the request/acknowledge port and its handshake
+       into the core clock
+   * - ``u_regs``
+     - ``top_regs``
+     - registers, staged settings, configuration bus to the sectors,
+       counters
+   * - ``u_matcher``
+     - ``top_pair_matcher``
+     - registers the clusters, checks that all four sectors delivered the
+       map, tests the cross-sector pairs
+   * - ``u_veto``
+     - ``top_class_veto``
+     - class reduction, prescale counters, veto word and summary
+   * - ``u_snapshot``
+     - ``top_snapshot``
+     - logs vetoed pairs into ``u_snap0`` and ``u_snap1``
+       (``sram_1p_256x64``), snapshot readback
+   * - ``u_mbist``
+     - ``top_mbist``
+     - March C- engine for the snapshot SRAMs and sequencer of the sector
+       engines
+
+
+Scan schedule
+-------------
+
+The 3x3 window of a cell in row r needs rows r-1 to r+1, and the window of
+local column 0 needs the previous sector's column 11 in those rows. That
+sector's column 11 of row r+1 is the last word of the row and reaches us
+three registers after it was at its pins: its link input register, its edge
+output register and our edge input register. We therefore read each link
+word exactly 12 cycles after it was at the pins. Counting the cycle of word
+0 of row 0 at the pins as cycle 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 6r + w
+     - word w of row r at the link pins
+   * - 6r + w + 1
+     - word in the link input register
+   * - 6r + w + 2
+     - word written to port A of bank r mod 3; edge word at the sector's
+       edge outputs (for w = 0 and w = 5)
+   * - 6r + w + 3
+     - neighbour's edge word in our edge input register
+   * - 6r + w + 12
+     - port B reads word w of rows r-1, r and r+1, one bank each
+   * - 6r + w + 14
+     - the three words in the window, beside the edge cells of rows r-1 to
+       r+1
+
+For example, row 3 is read in cycles 30 to 35, and the previous sector's
+column 11 of row 4, which was at its pins in cycle 29, has been in our edge
+store since cycle 32. After the last word of a map (cycle 71) rows 10 and
+11 are read in cycles 72 to 83, and the next map's row 0 in cycles 84 to
+89, so port B is never asked for two reads in one cycle. The next map
+overwrites a bank word about 60 cycles after its last read, and a word is
+never read and written in the same cycle. Every read is of one word a
+bank, 72 reads a map.
+
+The window tests two cells a cycle. The pair of word w is tested once word
+w+1 is in the window (for word 5, once the next sector's column 0 is),
+which is one cycle behind the read. Two adjacent cells can't both be seeds,
+so there is at most one seed a cycle and one lookup read a cycle.
+
+
+Latency
+-------
+
+Counted in ``clk`` cycles from the last word of a map at the west pins to
+``veto_valid`` at the east pins. The specification's limit is 33.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - planned cycles
+   * - link input register, bank write
+     - 2
+   * - edge cell of row 11 reaches the window, scan rows 10 and 11
+     - 10
+   * - DOUT capture register
+     - 1
+   * - window, local maximum, 3x3 sum
+     - 3
+   * - theta code, lookup read, lookup capture
+     - 3
+   * - energy scaling
+     - 2
+   * - sorter, sector output register
+     - 2
+   * - top input register, pair tests
+     - 3
+   * - class reduction, prescale, output register
+     - 3
+   * - total
+     - 29
+
+A stage may be added only with this table updated and the bench's latency
+figure checked. The figure that the bench measures is in the README.
+
+
+Settings per map
+----------------
+
+Settings written while map m is in the pipeline apply from map m+1 in every
+unit. The top copies the staged registers into a first set three cycles
+after map m's start word is at the pins, and copies the first set into a
+second at map m's last word. The sectors take their threshold from the first
+set when the map's first row reaches the seed finder, about 12 cycles
+later. The matcher, the classes and the prescale counters take the second
+set when map m's clusters arrive, about 23 cycles after its last word,
+which is after map m+1's start. The second set is needed because the sorter
+holds clusters until map end, so a map's settings must outlive the next
+map's start. Lookup writes are not staged: a cluster in flight sees the old
+or the new entry.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - size (um)
+     - ports used
+   * - 12 map banks
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - A write, B read
+   * - 4 lookups
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - read, write from the register port
+   * - 2 snapshot
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - write from the logger, read from the register port
+
+The slow-corner clock-to-DOUT is about 5.3 ns of the 7.5 ns period. Every
+DOUT bit therefore goes straight into a register inside the SRAM wrapper,
+placed next to its pin with no gate in between, and that register also
+serves the BIST compare. All pins, BIST pins included, are on one long edge
+of each macro. BIST drives the macro's own BIST inputs and ``BIST_EN`` mux,
+so no logic is added on a functional pin. ``*_BIST_DIN`` is driven by two
+pattern nets (even and odd bits) and ``*_BIST_BM`` is tied high, which keeps
+the BIST wiring at the crowded control-pin cluster to about a dozen nets a
+port. Each ``*_BIST_CLK`` is on the net of its port's ``*_CLK``, because the
+Liberty times DOUT only from ``*_CLK``. ``A_DLY`` and ``B_DLY`` are tied
+high, as the datasheet asks. Only 24 of the 256 words of each bank hold map
+data. The bank size is set by the two-port macros that the kit offers.
+
+
+MBIST
+-----
+
+March C- (10N operations, N = 256) runs one pass on each port, port A then
+port B on the two-port banks, with all 18 instances in parallel. A pass is
+2,560 operations, so the march takes about 2 x 2,560 cycles plus the
+``BIST_EN`` changes and the compare pipeline, near 5,200 cycles against the
+limit of 6,000. The datasheet allows no access in the cycle before and the
+cycle after ``BIST_EN`` changes, so the engines hold every functional and
+BIST ``MEN`` low for two cycles around each change. The compare reads the
+same capture register as the function, two cycles after the read.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - modes
+     - registers
+   * - ``clk``
+     - 7.5 ns (func, mbist), 40 ns (shift)
+     - all
+     - everything but the register port's own side
+   * - ``reg_clk``
+     - 50 ns, asynchronous to ``clk``
+     - func, mbist
+     - ``top_reg_port``; in test mode these registers run on ``clk``
+       through the clock mux wrapper
+
+Each domain has its reset synchronizer in the top (asynchronous assert,
+release after two edges, bypassed in test mode). The sectors get the
+synchronized core reset. The crossings are the request and acknowledge of
+the register port through two-flop synchronizers, with address, write data
+and read data held stable and qualified by them, the two reset
+synchronizers, and the core's reset state seen by the register port through
+a synchronizer that the core reset clears asynchronously, so that even a
+two-cycle reset pulse is seen.
+
+
+Floorplan
+---------
+
+The floorplan follows the data flow: links enter on the west, the map banks
+and the window sit in the middle of each sector, and clusters leave on the
+east towards the matcher.
+
+``bbv_sector`` (first estimate about 1,500 x 660 um). Banks 0 and 1 sit side
+by side along the north edge in R0 with their pins facing south, bank 2 and
+the lookup along the south edge mirrored (MX) with pins facing north. The
+logic band between them runs west to east in data-flow order: link receiver
+at the west edge, the window where the three banks' DOUT meet, boost next to
+the lookup, sorter and outputs at the east edge. A partial placement
+blockage in front of each macro's control-pin cluster leaves room for hold
+buffers and BIST nets. Power is a Metal5 horizontal grid, which also
+crosses the macros' Metal4 supply pins, and TopMetal1 vertical straps that
+are the block's supply pins. Signals use Metal2 to Metal5.
+
+``bbv_top`` (first estimate about 2,020 x 3,030 um, 1.5 times as tall as
+wide). Sectors 0 to 3 are stacked north to south along the west side with
+30 um channels, a 30 um channel north of sector 0 and south of sector 3 for
+the wrap route, and a 30 um west margin for the link input buffers. The
+east strip holds the pair matcher at mid-height, where the 12 cluster buses
+converge, and the veto and summary output registers. A south band holds
+both snapshot SRAMs mirrored with pins facing north, the register port, the
+MBIST sequencer and the reset synchronizers. TopMetal2 horizontal straps
+cover the die and join the sectors' TopMetal1 pins. In the top's own
+regions TopMetal1 vertical straps take the supply down to the Metal1 rails.
+Signals route up to TopMetal1.
+
+The wrap from sector 3 to sector 0 runs from the channel south of sector 3
+up the east strip to the north channel, about 2.8 mm, with repeaters but no
+register, so all four exchanges keep the same depth.
+
+The IR-drop limit of 3% is shared as 2% inside a sector and 1% in the top,
+measured from TopMetal2 feed points at the die edge.
+
+
+Scan
+----
+
+Each sector has four chains and the top four of its own, 20 chains at the
+top's pins. All 20 shift together, so they are balanced within 10% of each
+other: the sector chains within each sector, and the top's four against
+them, with short top segments ahead of sector chains where the top has more
+flops than a sector. Chains are stitched by location after global placement
+and never end on a synchronizer's first stage. The design has no clock
+gates: the only candidates, the MBIST engines, are small, and gating them
+would have put untested logic on their scan path for little power.
+
+
+Size and cluster count
+----------------------
+
+``CLUSTERS_PER_SECTOR`` (N) sets the sorter, the number of cross-sector pairs
+(6 N^2) and the matcher. It is set once, in ``rtl/bbv_pkg.sv``, and both
+levels take it from there. The requirements estimate about 16,000 cells a
+sector and 18,000 at the top, 82,000 in all, and ask for the N that comes
+nearest.
+
+The first synthesis (ORFS with Yosys and ABC in area mode, slow corner, ABC
+buffers removed) was made at N = 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - standard cells
+     - of which buffers
+     - flip-flops
+   * - ``bbv_sector``, each
+     - 8,454
+     - 568
+     - 1,515
+   * - ``bbv_top`` without the sectors
+     - 32,474
+     - 7,284
+     - 2,965
+   * - whole design
+     - 66,290
+     -
+     -
+
+The pair matcher is most of the top. In a generic Yosys synthesis of the
+matcher alone it grows from 18,664 gates at N = 3 to 31,653 at N = 4, so N = 4
+adds roughly 10,000 mapped cells at the top and a few hundred in each
+sorter, which brings the design to about 77,000 cells, nearer 82,000 than the
+66,000 of N = 3. We therefore use N = 4. The split is not the estimate's: the
+sectors are about half the 16,000 estimated, because the window, the lookup
+and the sorter are small once the map sits in SRAM, and the top is about
+twice its 18,000 because 96 pair tests with three windows each dominate it.
+No logic was added or removed to move these figures.
+
+With N = 4 a map has up to 96 matched pairs, which is more than the log's 63
+records a map, so ``DROP_COUNT`` counts the rest, and the pair number in a
+snapshot record takes seven bits.
