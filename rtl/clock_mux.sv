@@ -1,0 +1,16 @@
+// Clock multiplexer on a kit cell, select high picks clk_test
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 u_mux (
+    .A0 (clk_func),
+    .A1 (clk_test),
+    .S  (select),
+    .X  (clk_out)
+  );
+
+endmodule
