@@ -196,6 +196,8 @@ module top_class_veto #(
 
   assign veto_word = {map_number[2:0], pair_count_q, veto_q, class_vetoed_q, class_matched_q};
   assign summary_valid = veto_valid;
-  assign map_increment = veto_valid;
+  // The map is counted in the cycle its number is taken, so a counter clear in
+  // that cycle either comes before both or wins over the count
+  assign map_increment = issue;
 
 endmodule
