@@ -118,6 +118,15 @@ class PairAndPrescaleTest(unittest.TestCase):
         self.block.lookups[2][152] |= 3 << 20
         self.assertEqual(self.block.judge(self.energy, self.settings).matched, 0)
 
+    def test_prescale_lowered_below_counter(self):
+        for _ in range(2):
+            self.block.judge(self.energy, self.settings)
+        self.assertEqual(self.block.prescale_counter, [0, 2, 0, 0])
+        self.settings.prescale[1] = 2
+        self.assertEqual(self.block.judge(self.energy, self.settings).vetoed, 0)
+        self.assertEqual(self.block.prescale_counter, [0, 0, 0, 0])
+        self.assertEqual(self.block.judge(self.energy, self.settings).vetoed, 0x2)
+
 
 class SnapshotLimitTest(unittest.TestCase):
     def test_open_windows_with_four_clusters(self):
@@ -136,6 +145,25 @@ class SnapshotLimitTest(unittest.TestCase):
         self.assertEqual(result.dropped, 33)
         self.assertEqual([(r[0] >> 16) & 0x7F for r in result.records], list(range(63)))
         self.assertEqual(len(m.pair_list(3)), 54)
+
+    def test_kept_class_is_neither_logged_nor_dropped(self):
+        # Per sector one forward, two barrel and one backward cluster: 24 pairs a class
+        energy = empty_map()
+        for k in range(4):
+            for rank, row in enumerate((0, 3, 6, 9)):
+                energy[row][12 * k + 2 + 2 * rank] = 2000 - 100 * rank
+        block = m.Block(4)
+        block.lookups = flat_lookups(lambda row: {0: 1, 9: 2}.get(row, 0))
+        settings = m.Settings(theta_sum=255, theta_win=255, phi_win=31, esum_min=0,
+                              esum_max=0x1FFFF, prescale=[0, 0, 0, 1], threshold=[0] * 4)
+        result = block.judge(energy, settings)
+        self.assertEqual((result.matched, result.vetoed, result.pair_count), (0xF, 0x7, 96))
+        self.assertEqual((len(result.records), result.dropped), (63, 9))
+        self.assertEqual(block.drop_count, 9)
+        numbers = [(r[0] >> 16) & 0x7F for r in result.records]
+        self.assertEqual(numbers, sorted(numbers))
+        self.assertNotIn(3, [(r[0] >> 23) & 0x3 for r in result.records])
+        self.assertGreater(numbers[-1], 63)
 
 
 class LinkReceiverTest(unittest.TestCase):

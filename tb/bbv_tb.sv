@@ -117,7 +117,7 @@ module bbv_tb;
       $display("FIGURE cycles_per_map %0.1f", real'(veto_last_cycle - veto_first_cycle) / (veto_count - 1));
     if (access_cycles_min < 1000000) $display("fastest register access %0d clk cycles", access_cycles_min);
     if (race_first + race_later > 0)
-      $display("lookup races: %0d maps saw the old entries, %0d a new one", race_first, race_later);
+      $display("races: %0d maps took the model's first outcome, %0d another", race_first, race_later);
     if (race_old + race_new > 0) $display("snapshot races: %0d old records, %0d new", race_old, race_new);
     if (latency_count > 0) $display("FIGURE latency_cycles %0d", latency_worst);
     if (mbist_runs > 0) $display("FIGURE mbist_cycles %0d", mbist_worst);

@@ -12,6 +12,7 @@ typedef struct {
   int            a;
   int            b;
   int            c;
+  int            d;
   logic [7:0][31:0] word;
   logic [63:0]   summary;
 } item_t;
@@ -50,7 +51,7 @@ function automatic int item_fields(string op);
     "E": return 4;
     "D": return 5;
     "R": return 7;
-    "Q": return 10;
+    "Q": return 12;
     default: return -2;
   endcase
 endfunction
@@ -79,7 +80,7 @@ function automatic bit read_case(string path);
     if (line.len() < 2 || line[0] == "#") continue;
     void'($sscanf(line, "%s", op));
     foreach (v[i]) v[i] = '0;
-    item = '{kind: 0, a: 0, b: 0, c: 0, word: '0, summary: '0};
+    item = '{kind: 0, a: 0, b: 0, c: 0, d: 0, word: '0, summary: '0};
     count = -1;
 
     if (op == "N") begin
@@ -128,9 +129,9 @@ function automatic bit read_case(string path);
         "A": count = $sscanf(line, "A %h %h", item.b, item.summary);
         "R": count = $sscanf(line, "R %d %d %h %h %h %h %h", item.a, item.b, item.c, item.word[0],
                              item.word[1], item.word[2], item.word[3]);
-        "Q": count = $sscanf(line, "Q %d %h %h %h %h %h %h %h %h %h", item.a, item.c, item.word[0],
-                             item.word[1], item.word[2], item.word[3], item.word[4], item.word[5],
-                             item.word[6], item.word[7]);
+        "Q": count = $sscanf(line, "Q %d %d %d %h %h %h %h %h %h %h %h %h", item.a, item.b, item.d, item.c,
+                             item.word[0], item.word[1], item.word[2], item.word[3], item.word[4],
+                             item.word[5], item.word[6], item.word[7]);
         "T": count = 1;
         default: count = -1;
       endcase

@@ -5,6 +5,7 @@ typedef struct {
   logic [15:0] veto;
   logic [63:0] summary;
   bit          optional;
+  bit          joint;
   int          alt_first;
   int          alt_count;
 } expect_t;
@@ -41,30 +42,40 @@ int          race_old = 0;
 int          race_new = 0;
 int          race_first = 0;
 int          race_later = 0;
+int          last_outcome = 0;
+string       outcomes = "";
 
-// Veto monitor
-function automatic bit matches_entry(expect_t entry, logic [15:0] veto, logic [63:0] summary);
-  if (veto === entry.veto && summary === entry.summary) return 1;
-  for (int i = entry.alt_first; i < entry.alt_first + entry.alt_count; i++) begin
-    if (veto === alt_veto[i] && summary === alt_summary[i]) return 1;
+// Veto monitor. An entry with alternatives has outcomes 0 (the first) to alt_count, and a
+// joint entry must take the outcome of the entry with alternatives before it.
+function automatic int entry_outcome(expect_t entry, logic [15:0] veto, logic [63:0] summary);
+  if (veto === entry.veto && summary === entry.summary) return 0;
+  for (int i = 0; i < entry.alt_count; i++) begin
+    if (veto === alt_veto[entry.alt_first + i] && summary === alt_summary[entry.alt_first + i]) return i + 1;
   end
-  return 0;
+  return -1;
 endfunction
 
 function automatic void take_veto(logic [15:0] veto, logic [63:0] summary);
   expect_t entry;
   longint  latency = 0;
+  int      outcome = 0;
   if (veto_count == 0) veto_first_cycle = cycle;
   veto_last_cycle = cycle;
   veto_count++;
   while (expected.size() > 0) begin
     entry = expected.pop_front();
     e_done++;
-    if (matches_entry(entry, veto, summary)) begin
-      if (entry.alt_count > 0) begin
-        if (veto === entry.veto && summary === entry.summary) race_first++;
+    outcome = entry_outcome(entry, veto, summary);
+    if (outcome >= 0) begin
+      if (entry.alt_count > 0 && entry.joint && outcome != last_outcome)
+        fail($sformatf("veto word %04x takes outcome %0d of a race, the map before it %0d (map ending at line %0d)",
+                       veto, outcome, last_outcome, entry.line));
+      if (entry.alt_count > 0 && !entry.joint) begin
+        if (outcome == 0) race_first++;
         else race_later++;
+        outcomes = {outcomes, $sformatf("%0d", outcome)};
       end
+      if (entry.alt_count > 0) last_outcome = outcome;
       latency = cycle - line_cycle[entry.line];
       latency_count++;
       if (latency > latency_worst) latency_worst = latency;
@@ -260,23 +271,32 @@ task automatic write_stream_registers();
   writer_done = 1;
 endtask
 
-// Snapshot reads during the stream: R after a number of vetoes, Q racing the logger
+// A stream line driven to the link pins no later than a cycle
+function automatic bit line_driven(int line, longint at);
+  return line >= 0 && line < line_cycle.size() && line_cycle[line] <= at;
+endfunction
+
+// Snapshot reads during the stream. R reads a record once the vetoes show that it is
+// written, and before the last word of the map that overwrites it (line b) is at the pins.
+// Q takes word 0 of a record after line a while the logger may overwrite it, and the
+// other words once the overwriting map is wholly logged.
 task automatic read_stream_records(int first);
   logic [31:0] words [4];
-  logic [31:0] data;
   int          i = 0;
+  bit          early = 0;
   bit          old_record = 0;
   bit          new_record = 0;
   i = first + 1;
   while (items[i].kind != "T") begin
     if (items[i].kind == "R") begin
+      // the index goes first, so that word 0 follows the vetoes by one access
+      write_register(SNAP_INDEX, items[i].c);
       wait (e_done >= items[i].a);
-      if (items[i].b > 0 && e_done >= items[i].b)
+      if (line_driven(items[i].b, cycle))
         fail($sformatf("the read of record %0d started after the logger came round to it", items[i].c));
       lock_port();
-      access(1, SNAP_INDEX, items[i].c, data);
       access(0, SNAP_WORD0, 0, words[0]);
-      if (items[i].b > 0 && e_done >= items[i].b)
+      if (line_driven(items[i].b, ack_cycle))
         fail($sformatf("record %0d was read after the logger came round to it", items[i].c));
       for (int w = 1; w < 4; w++) access(0, SNAP_WORD0 + w, 0, words[w]);
       unlock_port();
@@ -287,10 +307,13 @@ task automatic read_stream_records(int first);
       end
     end else if (items[i].kind == "Q") begin
       write_register(SNAP_INDEX, items[i].c);
-      if (e_done >= items[i].a) fail($sformatf("the race read of record %0d started late", items[i].c));
-      wait (e_done >= items[i].a);
+      if (line_cycle.size() > items[i].a)
+        fail($sformatf("the race read of record %0d started late", items[i].c));
+      wait (line_cycle.size() > items[i].a);
       read_register(SNAP_WORD0, words[0]);
-      wait (e_done >= items[i].a + 1);
+      // acknowledged before the overwriting map has ended, so taken before it was logged
+      early = !line_driven(items[i].b, ack_cycle - 1);
+      wait (e_done >= items[i].d);
       lock_port();
       for (int w = 1; w < 4; w++) access(0, SNAP_WORD0 + w, 0, words[w]);
       unlock_port();
@@ -305,6 +328,9 @@ task automatic read_stream_records(int first);
       if (!old_record && !new_record)
         fail($sformatf("record %0d reads %08x %08x %08x %08x, neither the old nor the new record",
                        items[i].c, words[0], words[1], words[2], words[3]));
+      else if (early && !old_record)
+        fail($sformatf("record %0d reads the new record, taken before the map that overwrites it had ended",
+                       items[i].c));
     end
     i++;
   end
@@ -336,10 +362,13 @@ task automatic start_stream(int identity);
   reader_done = 0;
   go_flag = 0;
   idle_inserted = 0;
+  last_outcome = 0;
+  outcomes = "";
   i = first + 1;
   while (items[i].kind != "T") begin
     if (items[i].kind == "E") begin
-      entry = '{items[i].a, items[i].b[15:0], items[i].summary, items[i].c != 0, alt_veto.size(), 0};
+      entry = '{items[i].a, items[i].b[15:0], items[i].summary, items[i].c[0], items[i].c[1], alt_veto.size(),
+                0};
       expected.push_back(entry);
     end else if (items[i].kind == "A") begin
       alt_veto.push_back(items[i].b[15:0]);
@@ -375,5 +404,6 @@ task automatic wait_stream();
   end
   expected.delete();
   if (idle_inserted > 0) $display("%0d ns stream waited %0d cycles for register writes", $time, idle_inserted);
+  if (outcomes.len() > 0) $display("%0d ns outcomes of the races in the stream: %s", $time, outcomes);
   stream_running = 0;
 endtask
