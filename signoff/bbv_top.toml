@@ -1,0 +1,98 @@
+include = "signoff/bbv_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/bbv_top/1_synth.v"
+odb = "build/bbv_top/results/6_final.odb"
+gds = "build/bbv_top/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/bbv_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/bbv_top.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/constraints/bbv_top.mbist.sdc"]
+
+# Register-port clock after its test mux
+[[timing.clock]]
+name = "port_clk"
+modes = ["func", "mbist"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = "port_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.225]
+
+# Budgets the specification leaves to the project
+[[timing.port]]
+name = ["link0_*", "link1_*", "link2_*", "link3_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = ["veto_*", "summary_*", "bist_done", "bist_fail"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["bist_done", "bist_fail"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["reg_req", "reg_write", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[macro]]
+name = "bbv_sector"
+lef = "build/bbv_sector/abstract/bbv_sector.lef"
+gds = "build/bbv_sector/results/6_final.gds"
+lib = { slow = "build/bbv_sector/abstract/bbv_sector_slow.lib", fast = "build/bbv_sector/abstract/bbv_sector_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are replaced and stitched by location after global placement"
