@@ -158,27 +158,45 @@ Counted in ``clk`` cycles from the last word of a map at the west pins to
    :header-rows: 1
 
    * - stage
-     - planned cycles
+     - planned
+     - built
    * - link input register, bank write
+     - 2
      - 2
    * - edge cell of row 11 reaches the window, scan rows 10 and 11
      - 10
+     - 10
    * - DOUT capture register
+     - 1
      - 1
    * - window, local maximum, 3x3 sum
      - 3
+     - 4
    * - theta code, lookup read, lookup capture
+     - 3
      - 3
    * - energy scaling
      - 2
+     - 2
    * - sorter, sector output register
+     - 2
      - 2
    * - top input register, pair tests
      - 3
+     - 3
    * - class reduction, prescale, output register
+     - 3
      - 3
    * - total
      - 29
+     - 30
+
+The window takes one stage more than planned. Nothing may sit between a
+DOUT capture register and the window, so the second cell of a word gets its
+right-hand column (the next word, or the next sector's edge cell) only one
+cycle after the window is loaded, and the 3x3 sum with its offset terms then
+needs a stage of its own to stay near 4 ns at the slow corner. The bench
+measures 30 cycles (``FIGURE latency_cycles``), within the limit of 33.
 
 A stage may be added only with this table updated and the bench's latency
 figure checked. The figure that the bench measures is in the README.
@@ -340,38 +358,40 @@ levels take it from there. The requirements estimate about 16,000 cells a
 sector and 18,000 at the top, 82,000 in all, and ask for the N that comes
 nearest.
 
-The first synthesis (ORFS with Yosys and ABC in area mode, slow corner, ABC
-buffers removed) was made at N = 3:
+The counts below are standard cells after ORFS synthesis (Yosys and ABC in
+area mode against the slow corner, ABC's buffers removed), with the macros
+left out. The first synthesis was made at N = 3, the second at N = 4.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - standard cells
-     - of which buffers
-     - flip-flops
+     - N = 3
+     - N = 4
+     - of which buffers (N = 4)
+     - flip-flops (N = 4)
    * - ``bbv_sector``, each
      - 8,454
-     - 568
-     - 1,515
+     - 8,751
+     - 585
+     - 1,577
    * - ``bbv_top`` without the sectors
      - 32,474
-     - 7,284
-     - 2,965
+     - 47,919
+     - 10,809
+     - 3,592
    * - whole design
      - 66,290
+     - 82,923
      -
      -
 
-The pair matcher is most of the top. In a generic Yosys synthesis of the
-matcher alone it grows from 18,664 gates at N = 3 to 31,653 at N = 4, so N = 4
-adds roughly 10,000 mapped cells at the top and a few hundred in each
-sorter, which brings the design to about 77,000 cells, nearer 82,000 than the
-66,000 of N = 3. We therefore use N = 4. The split is not the estimate's: the
-sectors are about half the 16,000 estimated, because the window, the lookup
-and the sorter are small once the map sits in SRAM, and the top is about
-twice its 18,000 because 96 pair tests with three windows each dominate it.
-No logic was added or removed to move these figures.
+N = 4 comes within 1% of 82,000 and N = 3 is 19% short, so we use N = 4. The
+split is not the estimate's: each sector is about half the 16,000 estimated,
+because the window, the lookup and the sorter are small once the map sits in
+SRAM, and the top is more than twice its 18,000, because 96 pair tests with
+three windows each, and the buffer trees that spread 16 clusters to them,
+dominate it. No logic was added or removed to move these figures.
 
 With N = 4 a map has up to 96 matched pairs, which is more than the log's 63
 records a map, so ``DROP_COUNT`` counts the rest, and the pair number in a

@@ -42,7 +42,6 @@ module top_reg_port (
   } core_state_t;
 
   port_state_t port_state;
-  logic [1:0]  port_settle;
   logic        port_request;
   logic        ack_sync;
   logic        ack_sync_rst_n;
@@ -88,21 +87,20 @@ module top_reg_port (
   // We forward a request only in its third cycle. By then the core's reset state
   // has crossed its synchronizer, so a core reset that began before the request
   // makes it wait rather than get lost. The acknowledge synchronizer reads low out
-  // of reset whatever the core drives, so we also wait until it has sampled twice.
+  // of either reset whatever the core drives, but core_running rises only after
+  // that synchronizer has sampled twice, so its low is then an observation.
   assign forward = port_state == PORT_IDLE && reg_req && reg_addr != PORT_STATUS && request_age == 2'd2
-                   && port_settle[1] && core_running && !ack_sync;
+                   && core_running && !ack_sync;
 
   always_ff @(posedge port_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       port_state <= PORT_IDLE;
-      port_settle <= '0;
       request_age <= '0;
       port_request <= 1'b0;
       access_lost <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      port_settle <= {port_settle[0], 1'b1};
       if (port_state == PORT_IDLE && reg_req && !forward) begin
         request_age <= request_age == 2'd2 ? 2'd2 : request_age + 2'd1;
       end else begin
@@ -176,7 +174,7 @@ module top_reg_port (
   // The request synchronizer reads low out of reset, which is no sign that the
   // port withdrew its request, so we count a low request only after two samples.
   assign request_low = !request_sync || !port_running;
-  assign accept = core_state == CORE_IDLE && core_settle[1] && !request_low && request_low_seen;
+  assign accept = core_state == CORE_IDLE && !request_low && request_low_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

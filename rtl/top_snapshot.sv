@@ -36,64 +36,64 @@ module top_snapshot #(
 );
 
   localparam int N = CLUSTERS_PER_SECTOR;
+  localparam int FIRSTS = 3 * N;
   localparam int RECORDS_PER_MAP = 63;
   localparam logic [2:0] READ_SLOT = 3'd7;
 
-  function automatic int pair_cluster(int pair, bit second);
-    int count;
-    count = 0;
+  // Pairs in which a cluster is the first or the second, in pair order
+  function automatic logic [PAIRS-1:0] pairs_of_cluster(int cluster, bit second);
+    logic [PAIRS-1:0] mask;
+    int pair;
+    mask = '0;
+    pair = 0;
     for (int i = 0; i < CLUSTERS; i++) begin
       for (int j = i + 1; j < CLUSTERS; j++) begin
         if (i / N != j / N) begin
-          if (count == pair) begin
-            return second ? j : i;
-          end
-          count++;
+          mask[pair] = (second ? j : i) == cluster;
+          pair++;
         end
       end
     end
-    return 0;
-  endfunction
-
-  function automatic logic [PAIRS-1:0] pairs_of_cluster(int cluster, bit second);
-    logic [PAIRS-1:0] mask;
-    for (int p = 0; p < PAIRS; p++) begin
-      mask[p] = pair_cluster(p, second) == cluster;
-    end
     return mask;
   endfunction
 
-  function automatic logic [PAIRS-1:0] pairs_with_number_bit(int bit_index);
-    logic [PAIRS-1:0] mask;
-    for (int p = 0; p < PAIRS; p++) begin
-      mask[p] = ((p >> bit_index) & 1) == 1;
+  // First pair of the block of pairs that share first cluster c
+  function automatic int block_start(int cluster);
+    int start;
+    start = 0;
+    for (int c = 0; c < cluster; c++) begin
+      start += (3 - c / N) * N;
     end
-    return mask;
+    return start;
   endfunction
 
   logic [PAIRS-1:0]       pending;
   logic [PAIRS-1:0]       pending_first;
+  logic [FIRSTS-1:0]      block_any;
+  logic [FIRSTS-1:0]      block_below;
   logic [30*CLUSTERS-1:0] clusters;
   logic [15:0]            log_map_number;
   logic [2:0]             slot;
   logic                   records_left;
+  logic                   step;
   logic                   select;
 
-  logic [CLUSTERS-1:0]    first_select;
+  logic [FIRSTS-1:0]      first_select;
   logic [CLUSTERS-1:0]    second_select;
   logic [29:0]            first_cluster;
   logic [29:0]            second_cluster;
-  logic [1:0]             first_sector;
-  logic [1:0]             second_sector;
-  logic [6:0]             pair_number;
 
   logic                   record_valid;
   logic [15:0]            record_map_number;
-  logic [6:0]             record_pair;
+  logic [FIRSTS-1:0]      record_first_select;
+  logic [CLUSTERS-1:0]    record_second_select;
   logic [29:0]            record_first;
   logic [29:0]            record_second;
   logic [1:0]             record_first_sector;
   logic [1:0]             record_second_sector;
+  logic [6:0]             pair_base;
+  logic [6:0]             second_index;
+  logic [6:0]             record_pair;
 
   logic [5:0]             first_phi;
   logic [5:0]             second_phi;
@@ -136,7 +136,7 @@ module top_snapshot #(
         pending <= '0;
       end else if (log_valid) begin
         pending <= log_pairs;
-      end else if (select) begin
+      end else if (step) begin
         pending <= pending & ~pending_first;
       end
     end
@@ -197,42 +197,82 @@ module top_snapshot #(
     assign drop_increment = '0;
   end
 
-  // Next pair in order
-  assign select = |pending && slot != READ_SLOT && !func_stop && records_left;
-  assign pending_first = pending & (~pending + 1'b1);
+  // Next pair in order. The pair registers load on every step, empty or not,
+  // so that only the valid flag waits for the OR of all pending pairs.
+  assign step = slot != READ_SLOT && !func_stop && records_left;
+  assign select = step && |pending;
 
-  for (genvar c = 0; c < CLUSTERS; c++) begin : g_cluster_select
-    assign first_select[c] = |(pending_first & pairs_of_cluster(c, 1'b0));
-    assign second_select[c] = |(pending_first & pairs_of_cluster(c, 1'b1));
+  // Lowest pending pair, in two levels: the lowest block of pairs with a
+  // pending pair, and the lowest pending pair inside each block. Pairs are
+  // ordered by first cluster, so each priority chain is at most 3N long.
+  for (genvar c = 0; c < FIRSTS; c++) begin : g_block
+    localparam int START = block_start(c);
+    localparam int SIZE = (3 - c / N) * N;
+
+    logic [SIZE-1:0] block;
+    logic [SIZE-1:0] below;
+
+    assign block = pending[START +: SIZE];
+    assign block_any[c] = |block;
+    assign below[0] = 1'b0;
+
+    for (genvar m = 1; m < SIZE; m++) begin : g_below
+      assign below[m] = |block[m-1:0];
+    end
+
+    assign pending_first[START +: SIZE] = block & ~below & {SIZE{first_select[c]}};
   end
 
-  for (genvar b = 0; b < 7; b++) begin : g_pair_number
-    assign pair_number[b] = |(pending_first & pairs_with_number_bit(b));
+  assign block_below[0] = 1'b0;
+
+  for (genvar c = 1; c < FIRSTS; c++) begin : g_block_below
+    assign block_below[c] = |block_any[c-1:0];
+  end
+
+  assign first_select = block_any & ~block_below;
+
+  for (genvar c = 0; c < CLUSTERS; c++) begin : g_second_select
+    assign second_select[c] = |(pending_first & pairs_of_cluster(c, 1'b1));
   end
 
   always_comb begin
     first_cluster = '0;
     second_cluster = '0;
-    first_sector = '0;
-    second_sector = '0;
-    for (int c = 0; c < CLUSTERS; c++) begin
+    for (int c = 0; c < FIRSTS; c++) begin
       first_cluster = first_cluster | ({30{first_select[c]}} & clusters[30*c +: 30]);
+    end
+    for (int c = N; c < CLUSTERS; c++) begin
       second_cluster = second_cluster | ({30{second_select[c]}} & clusters[30*c +: 30]);
-      first_sector = first_sector | ({2{first_select[c]}} & 2'(c / N));
-      second_sector = second_sector | ({2{second_select[c]}} & 2'(c / N));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (select) begin
+    if (step) begin
       record_map_number <= log_map_number;
-      record_pair <= pair_number;
+      record_first_select <= first_select;
+      record_second_select <= second_select;
       record_first <= first_cluster;
       record_second <= second_cluster;
-      record_first_sector <= first_sector;
-      record_second_sector <= second_sector;
     end
   end
+
+  // Pair number and sectors, from the two clusters
+  always_comb begin
+    pair_base = '0;
+    second_index = '0;
+    record_first_sector = '0;
+    record_second_sector = '0;
+    for (int c = 0; c < FIRSTS; c++) begin
+      pair_base = pair_base | ({7{record_first_select[c]}} & 7'(block_start(c) - (c / N + 1) * N));
+      record_first_sector = record_first_sector | ({2{record_first_select[c]}} & 2'(c / N));
+    end
+    for (int c = N; c < CLUSTERS; c++) begin
+      second_index = second_index | ({7{record_second_select[c]}} & 7'(c));
+      record_second_sector = record_second_sector | ({2{record_second_select[c]}} & 2'(c / N));
+    end
+  end
+
+  assign record_pair = pair_base + second_index;
 
   // Record words
   assign first_phi = 6'(12 * record_first_sector) + {2'b00, record_first[27:24]};
