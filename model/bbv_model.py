@@ -485,7 +485,8 @@ def march_result(width, ports, faults):
     """BIST result register of one instance.
 
     faults is a list of (port, address, bit, value). A fault on port p forces that bit of
-    every read through port p, and port None forces it through every port."""
+    every read through port p, and port None forces it through every port. Address None is
+    every address."""
     memory = [0] * 256
     for port in range(ports):
         for order, operations in MARCH_C_MINUS:
@@ -498,7 +499,7 @@ def march_result(width, ports, faults):
                         continue
                     data = memory[address]
                     for fault_port, fault_address, bit, forced in faults:
-                        if fault_address == address and fault_port in (None, port):
+                        if fault_address in (None, address) and fault_port in (None, port):
                             data = (data & ~(1 << bit)) | (forced << bit)
                     if data != march_word(value, width):
                         return 0x3 | (port << 2) | (address << 8)

@@ -4,6 +4,7 @@
 import argparse
 import copy
 import itertools
+import math
 import os
 import random
 import sys
@@ -762,6 +763,121 @@ def case_workload(case):
     case.read(m.PORT_STATUS)
 
 
+# Boundaries: thresholds one bit off, theta codes at 8a = kT, energies just under a whole unit
+
+def place_block(energy, row, column, cells):
+    """Write cells[dr + 1][dc + 1] around (row, column), rows outside the map left out."""
+    for dr in (-1, 0, 1):
+        if 0 <= row + dr < m.ROWS:
+            for dc in (-1, 0, 1):
+                energy[row + dr][(column + dc) % m.COLUMNS] = cells[dr + 1][dc + 1]
+
+
+def falling_block(rng, seed, low, high):
+    """A seed with neighbours drawn from low to high, all below it."""
+    cells = [[rng.randrange(low, high + 1) for _ in range(3)] for _ in range(3)]
+    cells[1][1] = seed
+    return cells
+
+
+def threshold_map(rng, threshold):
+    """Each sector holds a seed one above the threshold and a cell at the threshold whose
+    neighbours would give it the larger sum: a threshold too high loses the seed, one too low
+    finds the larger cluster."""
+    energy = noise_map(rng, 6)
+    for k in range(m.SECTORS):
+        if threshold < 0xFFF:
+            place_block(energy, rng.randrange(1, 11), 12 * k + 3,
+                        falling_block(rng, threshold + 1, (threshold + 1) // 2, threshold))
+        place_block(energy, rng.randrange(1, 11), 12 * k + 8,
+                    falling_block(rng, threshold, threshold * 3 // 4, threshold - 1))
+    return energy
+
+
+def theta_block(rng, multiple, negative, gap, row):
+    """A 3x3 block whose seed has 8a - multiple x T = gap, with a = |D - U|; the larger of
+    D and U is U when negative. One cell of the larger row is solved for."""
+    k = multiple
+    for _ in range(20000):
+        seed = rng.randrange(1500, 4096)
+        small = [rng.randrange(int(seed * rng.choice([0, 0.1, 0.25, 0.5])) + 1) for _ in range(3)]
+        middle = [rng.randrange(int(seed * rng.choice([0, 0.2, 0.4])) + 1), seed, 0]
+        middle[2] = rng.randrange(min(middle[0], seed - 1) + 1)
+        # cells below the seed stay under it, cells above may equal it
+        bound = seed if negative else seed - 1
+        low = int(seed * rng.choice([0, 0.3, 0.6]))
+        large = [rng.choice([bound, rng.randrange(low, bound + 1)]) for _ in range(3)]
+        free = rng.randrange(3)
+        # the smaller row is outside the map at its edges
+        if row == 0 or row == m.ROWS - 1:
+            small = [0, 0, 0]
+        need = gap + (8 + k) * sum(small) + k * sum(middle)
+        if need % (8 - k):
+            continue
+        value = need // (8 - k) - (sum(large) - large[free])
+        if not 0 <= value <= bound:
+            continue
+        large[free] = value
+        return [large, middle, small] if negative else [small, middle, large]
+    raise CaseError(f"no block with 8a - {k}T = {gap}")
+
+
+def theta_maps(case, rng):
+    """Seeds at both sides of each boundary of the theta offset that a seed can reach: 8a - kT
+    is 0, or the nearest value below, a multiple of gcd(8, k). 8a >= 7T needs a above 3/4 T,
+    which a local maximum cannot have, and so does 8a >= 6T with D above U."""
+    targets = [(k, negative, gap) for k in range(1, 7) for negative in (False, True)
+               for gap in (0, -math.gcd(8, k)) if negative or k < 6]
+    rng.shuffle(targets)
+    maps = []
+    while targets:
+        energy = noise_map(rng, 6)
+        for k in range(m.SECTORS):
+            if not targets:
+                break
+            multiple, negative, gap = targets.pop()
+            row = rng.choice([0] + list(range(1, 11))) if not negative else rng.randrange(1, 12)
+            column = 12 * k + rng.randrange(2, 10)
+            place_block(energy, row, column, theta_block(rng, multiple, negative, gap, row))
+            total, _ = m.cluster_sum(energy, row, column)
+            up, down = (sum(m.energy_at(energy, row + dr, column + dc) for dc in (-1, 0, 1))
+                        for dr in (-1, 1))
+            if not m.is_seed(energy, row, column, 40) or 8 * abs(down - up) - multiple * total != gap:
+                raise CaseError("a theta block does not give its boundary")
+            case.note("theta boundary seeds")
+        maps.append(energy)
+    return maps
+
+
+def rounding_map(case, rng):
+    """Each sector's strongest cluster has T x scale at 248 to 255 above a multiple of 256."""
+    energy = noise_map(rng, 6)
+    for k in range(m.SECTORS):
+        row = rng.randrange(1, 11)
+        column = 12 * k + rng.randrange(2, 10)
+        for _ in range(20000):
+            seed = rng.randrange(600, 4096)
+            place_block(energy, row, column, falling_block(rng, seed, seed // 3, seed - 1))
+            total, theta_lab = m.cluster_sum(energy, row, column)
+            product = total * (case.table[k][theta_lab] >> 8 & 0xFFF)
+            if product % 256 >= 248 and product < 65535 * 256:
+                break
+        else:
+            raise CaseError("no cluster just under a whole unit")
+    return energy
+
+
+def boundary_stream(case, rng, threshold):
+    stream = Stream(rng)
+    for value in (0x555, 0xAAA, 0xFFF):
+        stream.add(threshold_map(rng, value), pre=[(m.THRESHOLD + k, value) for k in range(m.SECTORS)])
+    for index, energy in enumerate(theta_maps(case, rng)):
+        stream.add(energy, pre=[(m.THRESHOLD + k, threshold) for k in range(m.SECTORS)] if index == 0 else [])
+    for _ in range(12):
+        stream.add(rounding_map(case, rng))
+    return stream
+
+
 def edge_map(case, rng, targets, threshold, diagonal):
     """Seeds on local columns 0 and 11, each with a tie or near tie across the sector edge."""
     energy = noise_map(rng, 7)
@@ -859,6 +975,8 @@ def case_edges(case):
                     checked.add((logged.start + index) % 256)
         for index in sorted(checked):
             case.snap(index)
+
+    case.run(boundary_stream(case, rng, threshold))
     case.read_counters()
     case.read(m.SNAP_STATUS)
 
@@ -872,14 +990,21 @@ for _s in range(2):
     REGISTER_OF_INSTANCE[f"*.u_snap{_s}*"] = (m.BIST_SNAP + _s, 64, 1)
 
 
-def case_bist(case, faults, task="mbist"):
+def emit_faults(case, faults):
     for glob, port, address, bit, value in faults:
         if glob not in REGISTER_OF_INSTANCE:
             raise CaseError(f"no instance for {glob}")
         case.emit(f"FAULT {glob} {port} {address} {bit} {value}")
+
+
+def case_bist(case, faults, task="mbist", emitted=False):
+    """Faults are (instance, port, address, bit, value); port 2 is every port and address -1
+    every address."""
+    if not emitted:
+        emit_faults(case, faults)
     results = {}
     for glob, (address, width, ports) in REGISTER_OF_INSTANCE.items():
-        listed = [(None if port == 2 else port, a, bit, value)
+        listed = [(None if port == 2 else port, None if a < 0 else a, bit, value)
                   for g, port, a, bit, value in faults if g == glob]
         results[address] = m.march_result(width, ports, listed)
     failing = any(result & 0x2 for result in results.values())
@@ -980,12 +1105,28 @@ class ReadPlan:
         raise CaseError("no map left for a race")
 
 
+def read_bist_reset_values(case):
+    for address in [m.BIST_STATUS, m.STATUS, m.BIST_SNAP, m.BIST_SNAP + 1] + \
+            [m.sector_base(k) + offset for k in range(m.SECTORS) for offset in range(1, 5)]:
+        case.read(address)
+
+
 def case_mbist(case):
     case_bist(case, [])
     case.read(m.STATUS)
     # lookup and snapshot accesses wait for BIST, a second start is ignored
     case.emit(f"TASK mbist_busy {m.lookup_address(2, 0x37):03x} 5a0f3c96")
     case_bist(case, [])
+
+    # a start that a core reset cuts after it was performed is not performed again
+    case.emit("TASK bist_restart")
+    case.block.core_reset()
+    read_bist_reset_values(case)
+
+    # a core reset in the middle of the march stops BIST and clears the results
+    case.emit(f"TASK bist_reset {1000:x}")
+    case.block.core_reset()
+    read_bist_reset_values(case)
     case.load_main()
     case.settings(theta_sum=200, theta_win=12, phi_win=2)
     case.write(m.CTRL, 1)
@@ -1006,9 +1147,47 @@ MBIST_FAULTS = [
 ]
 
 
+# Every read of sector 3 mismatches, and each bank of the other sectors fails through port B only
+TEST_MODE_FAULTS = [(f"*.u_sector3.*{name}*", 2, -1, bit, 1)
+                    for name in ("u_bank0", "u_bank1", "u_bank2", "u_lookup") for bit in (0, 1)] + \
+    [(f"*.u_sector{k}.*u_bank{b}*", 1, (0x2B + 0x35 * (3 * k + b)) % 256, (11 * k + 5 * b) % 32, (k + b) % 2)
+     for k in range(3) for b in range(3)]
+# Clock cycles from the start to the middle of M5 of the port-A pass: 2,304 operations and a few
+# cycles to open BIST_EN
+GLITCH_CYCLES = 2440
+
+
 def case_mbist_faults(case):
     if not case_bist(case, MBIST_FAULTS):
         raise CaseError("the faults are not found")
+
+    # test mode: a core reset shorter than a clock cycle stops BIST and clears every result
+    case.emit("TESTMODE")
+    case.block.core_reset()
+    case.read(m.ID)
+    case.read(m.PORT_STATUS)
+    case.emit("NOFAULTS")
+    emit_faults(case, TEST_MODE_FAULTS)
+    case.emit(f"TASK bist_glitch {GLITCH_CYCLES:x}")
+    case.block.core_reset()
+    read_bist_reset_values(case)
+    if not case_bist(case, TEST_MODE_FAULTS, emitted=True):
+        raise CaseError("the test mode faults are not found")
+
+    # traffic and a register-port reset in test mode, with sound lookups
+    case.emit("NOFAULTS")
+    case.load_main()
+    case.settings(theta_sum=200, theta_win=12, phi_win=2, prescale=(0, 2, 0, 1))
+    case.write(m.CTRL, 1)
+    case.run(small_stream(case, 3))
+    target = m.lookup_address(1, 0x33)
+    case.write(target, case.rng.randrange(1 << 32))
+    old = case.block.read(m.THETA)
+    case.emit(f"TASK port_reset_write {m.THETA:03x} 00c800c8 {target:03x} {case.block.read(target):08x} 3")
+    case.emit(f"RDEITHER {m.THETA:03x} {old:08x} 00c800c8")
+    case.write(m.THETA, old)
+    case.read_counters()
+    case.read(m.STATUS)
 
 
 def case_bist_traffic(case):
@@ -1366,6 +1545,50 @@ def logging_map(case, scratch, target, check):
     raise CaseError(f"no map with {target} vetoed pairs")
 
 
+def hub_map(case, rng, hub, ranks, spokes):
+    """Clusters of sector hub at the given ranks lie in rows 1 and 2 and its others in rows 5 and
+    6, the spoke sectors are full in rows 9 and 10 and the other sectors are empty. With theta
+    196 +- 28 only the forward hub clusters pair, each with every spoke cluster, so the matched
+    pairs crowd into one or two groups of N x N pair numbers without saturating the count."""
+    settings = m.Settings(theta_sum=196, theta_win=28, phi_win=31, esum_max=0x1FFFF)
+    pairs = m.pair_list(case.n)
+    expected = {tuple(sorted((case.n * hub + rank, case.n * k + other)))
+                for rank in ranks for k in spokes for other in range(case.n)}
+    for _ in range(2000):
+        energy = noise_map(rng, 6)
+        for position in range(max(ranks) + 1):
+            row = rng.choice([1, 2] if position in ranks else [5, 6])
+            seed = int(4000 / 2.5 ** position)
+            place_block(energy, row, 12 * hub + 2 + 3 * position,
+                        falling_block(rng, seed, seed // 8, seed // 4))
+        for k in spokes:
+            for position in range(case.n):
+                seed = rng.randrange(800, 4000)
+                place_block(energy, rng.choice([9, 10]), 12 * k + 2 + 3 * position,
+                            falling_block(rng, seed, seed // 8, seed // 4))
+        sectors = m.find_clusters(energy, [40] * m.SECTORS, case.table, case.n)
+        clusters = {case.n * k + rank: c for k, found in enumerate(sectors) for rank, c in enumerate(found)}
+        matched = {(i, j) for i, j in pairs if i in clusters and j in clusters and
+                   m.pair_matches(clusters[i], clusters[j], settings) is not None}
+        if matched == expected:
+            case.note("hub maps")
+            return energy
+    raise CaseError(f"no hub map for sector {hub}")
+
+
+def pair_count_stream(case, rng):
+    """Maps whose clusters all share one region, then hub maps."""
+    stream = Stream(rng)
+    for rows in ([5, 6], [1, 2], [9, 10], [5, 6, 1]):
+        stream.add(slot_map(rng, [[rng.choice(rows) for _ in range(case.n)] for _ in range(m.SECTORS)]))
+    targets = [(0, [1], [2, 3]), (0, [0], [1, 2]), (0, [2], [1, 2]), (0, [3], [2, 3]), (1, [0], [2, 3]),
+               (1, [2], [2, 3]), (2, [0, 1], [3])]
+    theta = [(m.THETA, 196 | (28 << 16))]
+    for index, (hub, ranks, spokes) in enumerate(t for t in targets if max(t[1]) < case.n):
+        stream.add(hub_map(case, rng, hub, ranks, spokes), pre=theta if index == 0 else [])
+    return stream
+
+
 def case_open_windows(case):
     rng = case.rng
     case.load_main()
@@ -1428,6 +1651,11 @@ def case_open_windows(case):
     for index in sorted({logged[0].start + logged[0].count, *(l.start + l.count - 1 for l in logged[:4]),
                          logged[-1].start + logged[-1].count - 1}):
         case.snap(index % 256)
+
+    # pair counts and classes with every pair open, then pairs crowded into one group
+    case.open_windows()
+    case.run(pair_count_stream(case, rng))
+    case.read_counters()
 
 
 CASES = {

@@ -194,6 +194,11 @@ class MarchTest(unittest.TestCase):
         self.assertEqual(m.march_result(32, 2, [(1, 0xA5, 7, 0), (None, 0x80, 0, 0)]),
                          0x03 | (0x80 << 8))
 
+    def test_every_address(self):
+        # Stuck on port B at every address: port A passes, port B fails at its first read
+        self.assertEqual(m.march_result(32, 2, [(1, None, 5, 0)]), 0x07)
+        self.assertEqual(m.march_result(32, 2, [(1, None, 5, 0), (0, 0x42, 3, 1)]), 0x03 | (0x42 << 8))
+
     def test_clean(self):
         self.assertEqual(m.march_result(64, 1, []), 0x1)
 

@@ -31,6 +31,7 @@ module top_class_veto #(
   localparam int GROUP = N * N;
   localparam int GROUPS = 6;
 
+  // Cluster i or j of pair p, with pairs in increasing order of i and then j
   function automatic int pair_cluster(int pair, bit second);
     int count;
     count = 0;

@@ -8,27 +8,27 @@ module top_pair_matcher #(
   localparam int CLUSTERS = 4 * CLUSTERS_PER_SECTOR,
   localparam int PAIRS = 6 * CLUSTERS_PER_SECTOR * CLUSTERS_PER_SECTOR
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  run_enable,
-  input  logic [3:0]            clus_valid,
-  input  logic [CLUSTERS-1:0]   clus_found,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   run_enable,
+  input  logic [3:0]             clus_valid,
+  input  logic [CLUSTERS-1:0]    clus_found,
   input  logic [30*CLUSTERS-1:0] clus_data,
-  input  logic [8:0]            theta_sum,
-  input  logic [7:0]            theta_window,
-  input  logic [4:0]            phi_window,
-  input  logic [16:0]           esum_min,
-  input  logic [16:0]           esum_max,
-  output logic                  align_error,
-  output logic                  pairs_valid,
-  output logic [PAIRS-1:0]      pair_matched,
-  output logic [CLUSTERS-1:0]   cluster_found,
+  input  logic [8:0]             theta_sum,
+  input  logic [7:0]             theta_window,
+  input  logic [4:0]             phi_window,
+  input  logic [16:0]            esum_min,
+  input  logic [16:0]            esum_max,
+  output logic                   align_error,
+  output logic                   pairs_valid,
+  output logic [PAIRS-1:0]       pair_matched,
+  output logic [CLUSTERS-1:0]    cluster_found,
   output logic [30*CLUSTERS-1:0] cluster_data
 );
 
   localparam int N = CLUSTERS_PER_SECTOR;
 
-  // Pair p tests clusters first_cluster(p) < second_cluster(p) of different sectors
+  // Cluster i or j of pair p, with pairs in increasing order of i and then j
   function automatic int pair_cluster(int pair, bit second);
     int count;
     count = 0;
@@ -106,7 +106,7 @@ module top_pair_matcher #(
   end
 
   // Bounds of the second cluster of a pair. With a phi window of 24 or more
-  // every pair passes; below that the window is the cyclic range of 2W+1
+  // every pair passes. Below that, the window is the cyclic range of 2W+1
   // columns that starts W columns before the antipode of the second cluster.
   assign phi_open = phi_window >= 5'd24;
   assign phi_span = {phi_window, 1'b0};

@@ -28,6 +28,10 @@ module bbv_tb;
   logic        reg_clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        reg_rst_n = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        host_clk;
+  real         host_period_ns = REG_PERIOD_NS;
+  int          host_ratio = 1;
   logic [31:0] link_data [4];
   logic [3:0]  link_valid = '0;
   logic [3:0]  link_start = '0;
@@ -72,7 +76,7 @@ module bbv_tb;
     .reg_wdata     (reg_wdata),
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (20'd0),
     .scan_out      (scan_out),
@@ -144,6 +148,21 @@ module bbv_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // In test mode the register port runs on clk, and so does the host
+  assign host_clk = test_mode ? clk : reg_clk;
+
+  // A core reset cuts a BIST at once. The SRAM models allow that BIST_EN fall until the
+  // first clk edge after the reset ends.
+  logic        rst_n_at_edge = 1'b0;
+
+  always @(posedge clk) rst_n_at_edge <= rst_n;
+
+  always @(negedge rst_n) bbv_tb_faults::reset_window = 1'b1;
+
+  always @(negedge clk) begin
+    if (rst_n && rst_n_at_edge) bbv_tb_faults::reset_window = 1'b0;
+  end
+
   // Watchdog
   initial begin
     #(4ms);
@@ -152,13 +171,13 @@ module bbv_tb;
   end
 
   // Protocol rules seen at the pins
-  assert property (@(posedge reg_clk) disable iff (!reg_rst_n || !port_checking)
+  assert property (@(posedge host_clk) disable iff (!reg_rst_n || !port_checking)
                    $rose(reg_ack) |-> $past(reg_req))
     else fail("reg_ack rose without reg_req");
-  assert property (@(posedge reg_clk) disable iff (!reg_rst_n || !port_checking)
+  assert property (@(posedge host_clk) disable iff (!reg_rst_n || !port_checking)
                    reg_ack && reg_req |=> reg_ack)
     else fail("reg_ack fell while reg_req was high");
-  assert property (@(posedge reg_clk) disable iff (!reg_rst_n || !port_checking)
+  assert property (@(posedge host_clk) disable iff (!reg_rst_n || !port_checking)
                    !$isunknown(reg_ack) && (!reg_ack || !$isunknown(reg_rdata)))
     else fail("unknown value on the register port");
   assert property (@(posedge clk) disable iff (!rst_n || !checking)

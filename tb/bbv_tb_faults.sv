@@ -9,7 +9,7 @@ package bbv_tb_faults;
     bit    value;
   } fault_t;
 
-  // port 0 is port A or the single port, 1 is port B, 2 is every port
+  // port 0 is port A or the single port, 1 is port B, 2 is every port; address -1 is every address
   fault_t faults[$];
   int     fault_matches[$];
   int     version = 0;
@@ -17,6 +17,15 @@ package bbv_tb_faults;
   // set by the bench once reset has acted
   bit     checks_on = 0;
   int     violations = 0;
+
+  // set by the bench from a core reset until the first clock edge after it ends
+  bit     reset_window = 0;
+
+  function automatic void clear();
+    faults.delete();
+    fault_matches.delete();
+    version++;
+  endfunction
 
   function automatic void add(string instance_glob, int port, int address, int bit_index, bit value);
     faults.push_back('{instance_glob, port, address, bit_index, value});

@@ -7,17 +7,17 @@ longint      edge_cycle = 0;
 int          access_cycles_min = 1000000;
 bit          raise_now = 0;
 
-always @(posedge reg_clk) reg_cycle <= reg_cycle + 1;
+always @(posedge host_clk) reg_cycle <= reg_cycle + 1;
 
-// The host drives and samples a quarter period after each reg_clk edge
+// The host drives and samples a quarter period after each edge of the port clock
 task automatic reg_edge();
-  @(posedge reg_clk);
+  @(posedge host_clk);
   edge_cycle = cycle;
-  #(REG_PERIOD_NS / 4.0);
+  #(host_period_ns / 4.0);
 endtask
 
 task automatic lock_port();
-  while (port_busy) @(posedge reg_clk);
+  while (port_busy) @(posedge host_clk);
   port_busy = 1;
 endtask
 
@@ -71,7 +71,7 @@ task automatic access(input bit write, input logic [11:0] address, input logic [
   bit ok = 0;
   raise(write, address, data);
   await_ack(limit, rdata, ok);
-  if (!ok) fail($sformatf("no reg_ack within %0d reg_clk cycles for a %s of %03x", limit,
+  if (!ok) fail($sformatf("no reg_ack within %0d port clock cycles for a %s of %03x", limit,
                           write ? "write" : "read", address));
   finish_access(write, address, data);
 endtask
@@ -114,14 +114,29 @@ task automatic reset_both();
   rst_n = 1'b0;
   reg_rst_n = 1'b0;
   reg_req = 1'b0;
-  repeat (4) @(posedge reg_clk);
-  #7.1;
+  repeat (4) @(posedge host_clk);
+  #(test_mode ? period_ns / 4.0 : 7.1);
   reg_rst_n = 1'b1;
   repeat (3) @(posedge clk);
   #(period_ns / 4.0);
   rst_n = 1'b1;
-  repeat (4) @(posedge reg_clk);
+  repeat (4) @(posedge host_clk);
   checking = 1;
   port_checking = 1;
   checks_on = 1;
+endtask
+
+// Both resets held while test_mode rises, then released as in reset_both
+task automatic enter_test_mode();
+  checking = 0;
+  port_checking = 0;
+  run_possible = 0;
+  rst_n = 1'b0;
+  reg_rst_n = 1'b0;
+  reg_req = 1'b0;
+  repeat (4) @(posedge reg_clk);
+  test_mode = 1'b1;
+  host_period_ns = period_ns;
+  host_ratio = int'($ceil(REG_PERIOD_NS / period_ns));
+  reset_both();
 endtask

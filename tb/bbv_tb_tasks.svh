@@ -43,8 +43,9 @@ task automatic poll_register(logic [11:0] address, logic [31:0] value, logic [31
   forever begin
     read_register(address, data);
     if ((data & mask) == value) return;
-    if (reg_cycle - start > limit) begin
-      fail($sformatf("register %03x still reads %08x after %0d reg_clk cycles", address, data, limit));
+    if (reg_cycle - start > limit * host_ratio) begin
+      fail($sformatf("register %03x still reads %08x after %0d port clock cycles", address, data,
+                     limit * host_ratio));
       return;
     end
   end
@@ -129,12 +130,12 @@ task automatic task_core_hold(logic [11:0] address, logic [31:0] value);
   @(negedge clk);
   rst_n = 1'b0;
   run_possible = 0;
-  repeat (4) @(posedge reg_clk);
+  repeat (4) @(posedge host_clk);
   access(0, PORT_STATUS, 0, data);
   if (data[0] !== 1'b1) fail($sformatf("PORT_STATUS reads %08x while the core is in reset", data));
   raise(1, address, value);
   repeat (12) begin
-    @(posedge reg_clk);
+    @(posedge host_clk);
     if (reg_ack) fail("reg_ack while the core is in reset");
   end
   @(negedge clk);
@@ -199,15 +200,15 @@ task automatic task_port_reset(bit write, logic [11:0] address, logic [31:0] val
   bit          ok = 0;
   lock_port();
   raise(write, address, value);
-  repeat (delay) @(posedge reg_clk);
-  #10;
+  repeat (delay) @(posedge host_clk);
+  #(host_period_ns / 5.0);
   reg_rst_n = 1'b0;
   reg_req = 1'b0;
   repeat (2) begin
-    @(posedge reg_clk);
+    @(posedge host_clk);
     if (reg_ack !== 1'b0) fail("reg_ack is high during a register-port reset");
   end
-  #10;
+  #(host_period_ns / 5.0);
   reg_rst_n = 1'b1;
   raise_now = 1;
   raise(next_write, next_address, next_value);
@@ -219,10 +220,80 @@ task automatic task_port_reset(bit write, logic [11:0] address, logic [31:0] val
   unlock_port();
 endtask
 
+// A core reset in the middle of the march stops BIST
+task automatic task_bist_reset(int delay);
+  longint start = 0;
+  lock_port();
+  start_bist(start);
+  unlock_port();
+  while (cycle < start + delay) @(posedge clk);
+  #(period_ns / 4.0);
+  rst_n = 1'b0;
+  run_possible = 0;
+  repeat (3) @(posedge clk);
+  #(period_ns / 4.0);
+  rst_n = 1'b1;
+  repeat (4) @(posedge clk);
+  if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+    fail($sformatf("bist_done %b and bist_fail %b after a core reset during BIST", bist_done, bist_fail));
+endtask
+
+// A BIST start that bist_done shows performed, cut by a core reset before its reg_ack, must
+// not start BIST again once the core is out of reset
+task automatic task_bist_restart();
+  logic [31:0] data;
+  logic [31:0] status;
+  bit          ok = 0;
+  int          waited = 0;
+  if (bist_done !== 1'b1) fail("bist_done is low before a restarted BIST");
+  lock_port();
+  raise(1, BIST_CTRL, 1);
+  while (bist_done && !reg_ack && waited < 2000) begin
+    @(negedge clk);
+    waited++;
+  end
+  if (reg_ack || bist_done) fail("the BIST start was acknowledged before the core reset pulse");
+  #(period_ns / 4.0);
+  rst_n = 1'b0;
+  run_possible = 0;
+  @(posedge clk);
+  #(period_ns / 4.0);
+  rst_n = 1'b1;
+  await_ack(ACCESS_LIMIT, data, ok);
+  if (!ok) fail("a BIST start cut by a core reset was never acknowledged");
+  finish_access(1, BIST_CTRL, 1);
+  access(0, PORT_STATUS, 0, status);
+  if (!status[1] || data !== 0)
+    fail($sformatf("PORT_STATUS reads %08x and the cut access returned %08x", status, data));
+  unlock_port();
+  repeat (100) @(posedge clk);
+  if (bist_done !== 1'b0) fail("bist_done is high after a core reset");
+endtask
+
+// In test mode a core reset pulse shorter than a clock cycle resets the core between two edges
+task automatic task_bist_glitch(int delay);
+  longint start = 0;
+  lock_port();
+  start_bist(start);
+  unlock_port();
+  while (cycle < start + delay) @(posedge clk);
+  #(period_ns * 0.4);
+  rst_n = 1'b0;
+  run_possible = 0;
+  #(period_ns * 0.2);
+  rst_n = 1'b1;
+  repeat (2) @(negedge clk);
+  if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+    fail($sformatf("bist_done %b and bist_fail %b after a core reset during BIST", bist_done, bist_fail));
+endtask
+
 task automatic run_task(string name, logic [63:0] value [12], int count);
   case (name)
     "mbist": task_mbist(value[0][0]);
     "mbist_busy": task_mbist_busy(value[0][11:0], value[1][31:0]);
+    "bist_reset": task_bist_reset(int'(value[0]));
+    "bist_restart": task_bist_restart();
+    "bist_glitch": task_bist_glitch(int'(value[0]));
     "core_hold": task_core_hold(value[0][11:0], value[1][31:0]);
     "core_pulse_write": task_core_pulse(1, value[0][11:0], value[1][31:0], int'(value[2]), value[3][0]);
     "core_pulse_read": task_core_pulse(0, value[0][11:0], value[1][31:0], int'(value[2]), value[3][0]);
@@ -235,7 +306,7 @@ endtask
 
 function automatic int command_fields(string op);
   case (op)
-    "RESET", "SWAIT", "GO", "WAITRST": return 0;
+    "RESET", "TESTMODE", "NOFAULTS", "SWAIT", "GO", "WAITRST": return 0;
     "STREAM", "WAITX", "IDLE": return 1;
     "WR": return 2;
     "RD", "RDEITHER": return 3;
@@ -254,6 +325,8 @@ task automatic run_script();
     end
     case (c.op)
       "RESET": reset_both();
+      "TESTMODE": enter_test_mode();
+      "NOFAULTS": bbv_tb_faults::clear();
       "LOAD": load_lookups(c.name);
       "WR": write_register(c.value[0][11:0], c.value[1][31:0]);
       "RD": check_register(c.value[0][11:0], c.value[1][31:0], c.value[2][31:0]);

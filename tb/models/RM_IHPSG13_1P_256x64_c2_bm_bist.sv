@@ -65,7 +65,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
 
   function automatic logic [63:0] through_faults(logic [7:0] address, logic [63:0] value);
     foreach (fault_address[i]) begin
-      if (fault_address[i] == int'(address)) value[fault_bit[i]] = fault_value[i];
+      if (fault_address[i] == int'(address) || fault_address[i] < 0) value[fault_bit[i]] = fault_value[i];
     end
     return value;
   endfunction
@@ -77,16 +77,19 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     if (write) begin
       word = (memory[address] & ~mask) | (din & mask);
       memory[address] <= word;
-      if (read) data_out <= through_faults(address, word);
+      // Write-through takes the written bits from DIN, so only the others pass the read faults
+      if (read) data_out <= (through_faults(address, memory[address]) & ~mask) | (din & mask);
     end else if (read) begin
       data_out <= through_faults(address, memory[address]);
     end
   endtask
 
-  // Datasheet rules: no access in the cycle before and after BIST_EN changes, DLY tied high
+  // Datasheet rules: no access in the cycle before and after BIST_EN changes, DLY tied high.
+  // A core reset drops BIST_EN at once in the middle of a BIST, which we allow.
   always @(posedge A_CLK) begin
     if (bbv_tb_faults::checks_on) begin
-      if (enable_seen && A_BIST_EN != enable_last && (active_last || A_MEN || A_BIST_MEN))
+      if (enable_seen && A_BIST_EN != enable_last && (active_last || A_MEN || A_BIST_MEN) &&
+          !(bbv_tb_faults::reset_window && !A_BIST_EN))
         bbv_tb_faults::violation(path, "MEN or BIST_MEN high next to a BIST_EN change");
       if (A_DLY !== 1'b1)
         bbv_tb_faults::violation(path, "DLY is not tied high");

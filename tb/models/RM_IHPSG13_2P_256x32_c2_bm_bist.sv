@@ -90,7 +90,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   function automatic logic [31:0] through_faults(int port, logic [7:0] address, logic [31:0] value);
     foreach (fault_address[i]) begin
-      if (fault_address[i] == int'(address) && (fault_port[i] == port || fault_port[i] == 2))
+      if ((fault_address[i] == int'(address) || fault_address[i] < 0) &&
+          (fault_port[i] == port || fault_port[i] == 2))
         value[fault_bit[i]] = fault_value[i];
     end
     return value;
@@ -115,7 +116,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       word = (memory[address] & ~mask) | (din & mask);
       if (collide && access_write[other]) word = $urandom;
       memory[address] <= word;
-      if (read) put(port, through_faults(port, address, word));
+      // Write-through takes the written bits from DIN, so only the others pass the read faults
+      if (read) put(port, (through_faults(port, address, word) & ~mask) | (word & mask));
       if (collide && access_read[other] && !access_write[other]) put(other, $urandom);
     end else begin
       if (collide && access_write[other]) put(port, $urandom);
@@ -127,12 +129,14 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     access_read[port] = read;
   endtask
 
-  // Datasheet rules: no access in the cycle before and after BIST_EN changes, DLY tied high
+  // Datasheet rules: no access in the cycle before and after BIST_EN changes, DLY tied high.
+  // A core reset drops BIST_EN at once in the middle of a BIST, which we allow.
   task automatic check_rules(int port, logic bist_enable, logic enable, logic bist_memory_enable,
                              logic delay);
     if (bbv_tb_faults::checks_on) begin
       if (enable_seen[port] && bist_enable != enable_last[port] &&
-          (active_last[port] || enable || bist_memory_enable))
+          (active_last[port] || enable || bist_memory_enable) &&
+          !(bbv_tb_faults::reset_window && !bist_enable))
         bbv_tb_faults::violation(path, $sformatf("port %s MEN or BIST_MEN high next to a BIST_EN change",
                                                  port ? "B" : "A"));
       if (delay !== 1'b1)
