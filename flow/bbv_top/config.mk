@@ -1,0 +1,55 @@
+# bbv_top synthesis and flow settings for ORFS
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_BUILD ?= $(PROJECT_ROOT)/build
+
+export DESIGN_NAME = bbv_top
+export PLATFORM = ihp-sg13g2
+
+# Sources and constraints. The sector is a hardened block here, read from
+# its Liberty view, so its own sources stay out.
+export SYNTH_HDL_FRONTEND = slang
+# The snapshot logger's pair loops unroll past slang's default limit of 4000
+export SYNTH_SLANG_ARGS = --unroll-limit=100000
+export VERILOG_FILES ?= $(filter-out $(PROJECT_ROOT)/rtl/bbv_sector.sv $(wildcard $(PROJECT_ROOT)/rtl/sector_*.sv), \
+                          $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE ?= $(PROJECT_ROOT)/flow/constraints/bbv_top.func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+
+# Snapshot SRAMs and the sector views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
+SECTOR_VIEWS = $(FLOW_BUILD)/bbv_sector/abstract
+export ADDITIONAL_LEFS = $(TOP_MACROS:%=$(SRAM_DIR)/lef/%.lef) $(SECTOR_VIEWS)/bbv_sector.lef
+export ADDITIONAL_GDS = $(TOP_MACROS:%=$(SRAM_DIR)/gds/%.gds)
+export ADDITIONAL_SLOW_LIBS = $(TOP_MACROS:%=$(SRAM_DIR)/lib/%_slow_1p08V_125C.lib) \
+                              $(SECTOR_VIEWS)/bbv_sector_slow.lib
+export ADDITIONAL_FAST_LIBS = $(TOP_MACROS:%=$(SRAM_DIR)/lib/%_fast_1p32V_m55C.lib) \
+                              $(SECTOR_VIEWS)/bbv_sector_fast.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# Corners: synthesis maps against the slow corner, where setup is judged
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export NUM_CORES ?= 4
+
+# Floorplan and placement. The pair matcher reads all twelve clusters in one
+# cycle and must stay compact at mid-height, so the top starts far emptier
+# than a sector, which widens the east strip, and placement packs its cells
+# more densely than the mean.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export START_UTILIZATION = 0.38
+export MAX_PLACED_UTILIZATION = 0.70
+export MACRO_HALO = 5
+export CHANNEL_WIDTH = 30
+export PLACE_DENSITY = 0.70
+
+# Scan: four chains of the top's own, beside the sectors' sixteen
+export SCAN_CHAINS = 4
+export SCAN_PORT_CHAINS = 20
+export SECTOR_SCAN_REPORT = $(SECTOR_VIEWS)/bbv_sector.scan

@@ -1,0 +1,9 @@
+# MBIST mode of bbv_sector, timed like functional mode since the march engines run on clk
+set ::constraints_mode mbist
+
+# ORFS reads a copy of SDC_FILE from its results folder, so the shared file is also looked for beside SDC_FILE
+set shared [file join [file dirname [info script]] bbv_sector.sdc]
+if {![file exists $shared] && [info exists ::env(SDC_FILE)]} {
+    set shared [file join [file dirname $::env(SDC_FILE)] bbv_sector.sdc]
+}
+source $shared

@@ -1,0 +1,134 @@
+# Physical design flow: ORFS synthesis, then our own OpenROAD stages per level
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(FLOW_ROOT)/build
+override FLOW_BUILD := $(abspath $(FLOW_BUILD))
+NUM_CORES ?= 4
+
+ifeq ($(strip $(FLOW_HOME)),)
+  $(error FLOW_HOME must point at the OpenROAD-flow-scripts flow folder)
+endif
+
+# ORFS make for one level, with build/LEVEL as its work area
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+  FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
+
+# Stamps hold a hash of a stage's input contents. A stamp is rewritten only
+# when the hash changes, so a stage reruns on new content, never on new dates.
+flow_hash = { cd $(FLOW_ROOT) && for f in $(sort $(patsubst $(FLOW_ROOT)/%,%,$(1))); do \
+  test -f "$$f" || { echo "missing flow input $$f" >&2; exit 1; }; \
+  echo "$$f"; cat "$$f"; done; } | sha256sum
+flow_stamp = mkdir -p $(dir $(2)) && $(call flow_hash,$(1)) > $(2).new && \
+  if cmp -s $(2).new $(2); then rm $(2).new; else mv $(2).new $(2); fi
+
+FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
+FLOW_COMMON = $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/tracks.tcl $(FLOW_SCRIPTS)/routing.tcl
+
+SECTOR_RTL ?= $(filter-out %/bbv_top.sv $(wildcard $(FLOW_ROOT)/rtl/top_*.sv),$(wildcard $(FLOW_ROOT)/rtl/*.sv))
+TOP_RTL ?= $(filter-out %/bbv_sector.sv $(wildcard $(FLOW_ROOT)/rtl/sector_*.sv),$(wildcard $(FLOW_ROOT)/rtl/*.sv))
+SECTOR_SDC ?= $(FLOW_ROOT)/flow/constraints/bbv_sector.func.sdc
+TOP_SDC ?= $(FLOW_ROOT)/flow/constraints/bbv_top.func.sdc
+override SECTOR_RTL := $(abspath $(SECTOR_RTL))
+override TOP_RTL := $(abspath $(TOP_RTL))
+override SECTOR_SDC := $(abspath $(SECTOR_SDC))
+override TOP_SDC := $(abspath $(TOP_SDC))
+SECTOR_VIEWS = $(FLOW_BUILD)/bbv_sector/abstract
+
+flow_rtl_bbv_sector = $(SECTOR_RTL)
+flow_rtl_bbv_top = $(TOP_RTL)
+flow_sdc_bbv_sector = $(SECTOR_SDC)
+flow_sdc_bbv_top = $(TOP_SDC)
+# The mode files source a shared file beside them
+flow_sdc_files = $(flow_sdc_$(1)) $(wildcard $(dir $(flow_sdc_$(1)))$(1).sdc)
+flow_extra_bbv_sector =
+flow_extra_bbv_top = $(SECTOR_VIEWS)/abstract.sum
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis: ORFS from a clean start, then its database is copied to build/LEVEL
+define flow_synth_rules
+$(FLOW_BUILD)/$(1)/1_synth.sum: FORCE $(if $(flow_extra_$(1)),| $(SECTOR_VIEWS)/abstract.done)
+	@$$(call flow_stamp,$(FLOW_ROOT)/flow/$(1)/config.mk $(flow_rtl_$(1)) \
+	  $(call flow_sdc_files,$(1)) $(flow_extra_$(1)),$$@)
+
+$(FLOW_BUILD)/$(1)/1_synth.odb: $(FLOW_BUILD)/$(1)/1_synth.sum
+	$(call flow_orfs,$(1)) clean_synth
+	$(call flow_orfs,$(1)) VERILOG_FILES="$(flow_rtl_$(1))" SDC_FILE=$(flow_sdc_$(1)) synth
+	cp $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $(FLOW_BUILD)/$(1)/1_synth.v
+	cp $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_synth.odb $$@
+endef
+
+# One OpenROAD stage: level, stage, script, previous stage, the level's own scripts it reads
+define flow_stage_rules
+$(FLOW_BUILD)/$(1)/$(2).sum: FORCE | $(FLOW_BUILD)/$(1)/$(4).odb
+	@$$(call flow_stamp,$(FLOW_BUILD)/$(1)/$(4).sum $(FLOW_SCRIPTS)/$(3).tcl \
+	  $(5:%=$(FLOW_ROOT)/flow/$(1)/%.tcl) $(FLOW_ROOT)/flow/$(1)/config.mk \
+	  $(FLOW_COMMON) $(call flow_sdc_files,$(1)),$$@)
+
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sum
+	$(call flow_orfs,$(1)) SDC_FILE=$(flow_sdc_$(1)) RUN_LOG_NAME_STEM=$(2) \
+	  RUN_SCRIPT=$(FLOW_SCRIPTS)/$(3).tcl run
+endef
+
+# Checks read a database and write no output of their own. The early check
+# runs once the chains are stitched, since unstitched scan pins would read as
+# unconstrained endpoints.
+flow_check = $(call flow_orfs,$(1)) SDC_FILE=$(flow_sdc_$(1)) RUN_LOG_NAME_STEM=check_$(2)_$(3) \
+  RUN_SCRIPT=$(FLOW_SCRIPTS)/check_$(2).tcl CHECK_ODB=$(FLOW_BUILD)/$(1)/$(3).odb CHECK_STAGE=$(4) run
+
+define flow_check_rules
+.PHONY: check-early-$(1) check-floorplan-$(1)
+check-early-$(1): $(FLOW_BUILD)/$(1)/6_scan_stitch.odb
+	$(call flow_check,$(1),early,6_scan_stitch,placed)
+
+check-floorplan-$(1): $(FLOW_BUILD)/$(1)/3_scan.odb $(FLOW_BUILD)/$(1)/7_detail_place.odb
+	$(call flow_check,$(1),floorplan,3_scan,start)
+	$(call flow_check,$(1),floorplan,7_detail_place,placed)
+endef
+
+define flow_level_rules
+$(call flow_synth_rules,$(1))
+$(call flow_stage_rules,$(1),2_floorplan,floorplan,1_synth,floorplan pins)
+$(call flow_stage_rules,$(1),3_scan,scan_replace,2_floorplan)
+$(call flow_stage_rules,$(1),4_pdn,pdn,3_scan,pdn)
+$(call flow_stage_rules,$(1),5_global_place,global_place,4_pdn,pins)
+$(call flow_stage_rules,$(1),6_scan_stitch,scan_stitch,5_global_place,scan_stitch)
+$(call flow_stage_rules,$(1),7_detail_place,detail_place,6_scan_stitch)
+$(call flow_check_rules,$(1))
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1)
+synth-$(1): $(FLOW_BUILD)/$(1)/1_synth.odb
+floorplan-$(1): $(FLOW_BUILD)/$(1)/4_pdn.odb
+place-$(1): $(FLOW_BUILD)/$(1)/7_detail_place.odb
+image-$(1): $(FLOW_BUILD)/$(1)/7_detail_place.odb
+	QT_QPA_PLATFORM=offscreen $(call flow_orfs,$(1)) RUN_LOG_NAME_STEM=image RUN_SCRIPT=$(FLOW_SCRIPTS)/image.tcl run
+endef
+
+$(foreach level,bbv_sector bbv_top,$(eval $(call flow_level_rules,$(level))))
+
+# Sector abstract for the top: LEF, and one Liberty view a corner, each
+# written in a session of its own so that no corner sees another's delays
+$(SECTOR_VIEWS)/abstract.sum: FORCE | $(FLOW_BUILD)/bbv_sector/7_detail_place.odb
+	@$(call flow_stamp,$(FLOW_BUILD)/bbv_sector/7_detail_place.sum $(FLOW_SCRIPTS)/abstract.tcl \
+	  $(FLOW_COMMON),$@)
+
+$(SECTOR_VIEWS)/abstract.done: $(SECTOR_VIEWS)/abstract.sum
+	$(call flow_orfs,bbv_sector) SDC_FILE=$(SECTOR_SDC) RUN_LOG_NAME_STEM=abstract_slow \
+	  RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl ABSTRACT_CORNER=slow run
+	$(call flow_orfs,bbv_sector) SDC_FILE=$(SECTOR_SDC) RUN_LOG_NAME_STEM=abstract_fast \
+	  RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl ABSTRACT_CORNER=fast run
+	$(call flow_orfs,bbv_sector) SDC_FILE=$(SECTOR_SDC) RUN_LOG_NAME_STEM=abstract_typ \
+	  RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl ABSTRACT_CORNER=typ run
+	touch $@
+
+.PHONY: synth floorplan place abstract-bbv_sector flow-checks flow-ci
+synth: synth-bbv_sector synth-bbv_top
+floorplan: floorplan-bbv_sector floorplan-bbv_top
+place: place-bbv_sector place-bbv_top
+abstract-bbv_sector: $(SECTOR_VIEWS)/abstract.done
+flow-checks: check-early-bbv_sector check-floorplan-bbv_sector check-early-bbv_top check-floorplan-bbv_top
+
+# CI: the sector through global placement and stitching with its checks, then the placed checks
+flow-ci: check-early-bbv_sector check-floorplan-bbv_sector
