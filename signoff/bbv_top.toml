@@ -77,7 +77,7 @@ output_ns = [0.0, 10.0]
 name = "bbv_sector"
 lef = "build/bbv_sector/abstract/bbv_sector.lef"
 gds = "build/bbv_sector/results/6_final.gds"
-lib = { slow = "build/bbv_sector/abstract/bbv_sector_slow.lib", fast = "build/bbv_sector/abstract/bbv_sector_fast.lib" }
+lib = { slow = "build/bbv_sector/abstract/bbv_sector_slow.lib", typical = "build/bbv_sector/abstract/bbv_sector_typ.lib", fast = "build/bbv_sector/abstract/bbv_sector_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
