@@ -9,8 +9,9 @@ ifeq ($(strip $(FLOW_HOME)),)
   $(error FLOW_HOME must point at the OpenROAD-flow-scripts flow folder)
 endif
 
-# ORFS make for one level, with build/LEVEL as its work area
-flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS make for one level, with build/LEVEL as its work area. ORFS's own
+# steps share scratch files, so it runs one job at a time even under make -j.
+flow_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
   FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 
