@@ -42,8 +42,11 @@ flow_sdc_bbv_sector = $(SECTOR_SDC)
 flow_sdc_bbv_top = $(TOP_SDC)
 # The mode files source a shared file beside them
 flow_sdc_files = $(flow_sdc_$(1)) $(wildcard $(dir $(flow_sdc_$(1)))$(1).sdc)
+# The top reads the sector's views, so it reruns when they change, not
+# whenever the sector reruns
 flow_extra_bbv_sector =
-flow_extra_bbv_top = $(SECTOR_VIEWS)/abstract.sum
+flow_extra_bbv_top = $(addprefix $(SECTOR_VIEWS)/,bbv_sector.lef bbv_sector_slow.lib bbv_sector_fast.lib \
+  bbv_sector.scan)
 
 .PHONY: FORCE
 FORCE:

@@ -81,6 +81,17 @@ foreach snapshot [lreverse $snapshots] {
 
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# Soft blockages over the west margin and the channels around the sectors.
+# Global placement otherwise spreads the matcher's logic into them, up to
+# 1 mm from the matcher, while repair buffers may still be legalized there.
+set stack_bottom [expr { $die_height - 4 * ($channel + $sector_height) }]
+set stack_east [expr { $channel + $sector_width + $halo }]
+create_blockage -region [list $core_lx [expr { $stack_bottom - $channel }] $channel $die_height] -soft
+for { set index 0 } { $index <= 4 } { incr index } {
+  set y [expr { $die_height - $index * ($channel + $sector_height) - $channel }]
+  create_blockage -region [list $channel $y $stack_east [expr { $y + $channel }]] -soft
+}
+
 foreach inst $snapshots {
   control_pin_blockage $inst $halo
 }

@@ -8,9 +8,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design -match_cell_footprint
 
-# Setup repair on the worst fifth of the failing endpoints: where many miss by
-# nanoseconds, a full pass runs for hours and the cause lies in the logic
-repair_timing -setup -skip_last_gasp -match_cell_footprint -repair_tns 20
+repair_timing -setup -skip_last_gasp -match_cell_footprint
 
 # The DOUT capture registers stay where global placement put them, in the
 # rows in front of their pins, and the other cells move around them
