@@ -40,7 +40,7 @@ bench run or flow run that covers it. Bench runs are named by their
        access whose request is still up. The register side starts a request
        only after seeing the acknowledge low. Holding registers have no
        reset.
-     - ``reg_reset`` and ``core_reset``: each reset alone during a read and
+     - ``port_reset`` and ``core_reset``: each reset alone during a read and
        a write, and an access in the first cycle after each reset ends
    * - 3
      - A setting written during map m is swapped in at map m+1's start while
@@ -70,7 +70,7 @@ bench run or flow run that covers it. Bench runs are named by their
      - medium
      - At most 63 records a map (see row 14), a counter of dropped records,
        and one cycle in eight kept for register reads.
-     - ``log_full``: windows fully open, every pair vetoed over consecutive
+     - ``open_windows``: windows fully open, every pair vetoed over consecutive
        maps, snapshot reads during logging
    * - 6
      - The top outline was 2,900 um tall, but the stack is 2,730 um, the
@@ -143,7 +143,7 @@ bench run or flow run that covers it. Bench runs are named by their
      - medium
      - A read of word 0 takes all 128 bits of both SRAMs in one free cycle,
        and words 1 to 3 come from that holding register.
-     - ``regport``: the oldest record read while the logger overwrites it
+     - ``ordering``: the oldest record read while the logger overwrites it
    * - 14
      - With four clusters and wide windows, more than 64 pairs are vetoed
        every map. One cycle in eight is kept free, which leaves 63 write
@@ -152,5 +152,6 @@ bench run or flow run that covers it. Bench runs are named by their
      - medium
      - At most 63 records a map. Every further pair counts in
        ``DROP_COUNT``.
-     - ``log_full`` (reaches the limit only with four clusters a sector; at
-       three there are at most 54 records)
+     - ``open_windows``: maps with 64, 73 and 96 vetoed pairs and
+       ``DROP_COUNT``; the limit is reached because a sector keeps four
+       clusters (at three there are at most 54 records)

@@ -328,6 +328,29 @@ cover the die and join the sectors' TopMetal1 pins. In the top's own
 regions TopMetal1 vertical straps take the supply down to the Metal1 rails.
 Signals route up to TopMetal1.
 
+Derived sizes. The sector's core width is set by banks 0 and 1 side by side
+plus a 50 um gap at the east end for the edge-exchange pins, 1,486 um. Its
+height follows from the starting utilization of 54%, standard-cell area after
+scan replacement over the core less the macros and their halos::
+
+    core height = (cell area / 0.54 + macro and halo area) / core width
+                = (172,865 / 0.54 + 373,464) / 1,486.08 = 466.7 um
+
+rounded up to whole rows, 468.72 um, so the sector die is 1,495.68 x 476.28
+um. The sector is shorter than the plan's 660 um because it has about 8,800
+cells rather than 16,000. The top die is 2,008.80 x 2,282.28 um: the stack is
+4 x 476.28 um of sectors with five 30 um channels, the south band holds the
+snapshot SRAMs, and the east strip is 483 um wide for the matcher's 36,500
+logic cells. Its height is only 1.14 times its width, against the 1.5 that
+the requirements ask for, because the sectors came out short; a taller die
+would be mostly empty. This stays open until the outline is fixed at RTL
+freeze.
+
+The sector's Metal5 straps run only over the SRAMs, where they cross the
+macros' Metal4 supply columns. Over the logic they would run parallel to the
+Metal1 rails without touching them, so there the TopMetal1 straps take the
+supply straight down to the rails.
+
 The wrap from sector 3 to sector 0 runs from the channel south of sector 3
 up the east strip to the north channel, about 2.8 mm, with repeaters but no
 register, so all four exchanges keep the same depth.
@@ -335,6 +358,52 @@ register, so all four exchanges keep the same depth.
 The IR-drop limit of 3% is shared as 2% inside a sector and 1% in the top,
 measured from TopMetal2 feed points at the die edge.
 
+
+Partition port budgets
+----------------------
+
+Every partition port is registered next to its pin, so each cross-level path
+runs from a register in one partition to a register in another, or in the
+top. Each partition keeps 1.5 ns of the 7.5 ns period beside its pin and the
+top's wire gets the other 4.5 ns. After the 225 ps uncertainty a partition has
+1.275 ns from clock to pin, or from pin to capture. At the slow corner a
+clock-to-Q is about 0.3 ns, a ``sg13g2_buf_4`` 0.13 to 0.18 ns and a setup
+about 0.2 ns, which leaves about 0.8 ns for wire and buffering inside. The
+longest top route, the 2.8 mm wrap from sector 3 to sector 0, takes about
+1.4 ns with ``sg13g2_buf_8`` repeaters every 400 um, which leaves about 2.8 ns
+for clock arrival differences between the sectors. All minimum delays are 0,
+as at the top, so each partition carries its own hold margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sector ports
+     - direction
+     - min / max (ns)
+     - reason
+   * - ``link_*``
+     - in
+     - 0.0 / 3.3
+     - the top's 2.8 ns plus 0.5 ns for its input buffer in the west margin
+   * - ``edge_*_in_*``, ``run_enable``, ``threshold``, ``cfg_req``,
+       ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``bist_start``
+     - in
+     - 0.0 / 6.0
+     - 7.5 - 1.5
+   * - ``edge_*_out_*``, ``map_*``, ``clus_*``, ``cfg_ack``, ``cfg_rdata``,
+       ``bist_done``, ``bist_fail``
+     - out
+     - 0.0 / 6.0
+     - 7.5 - 1.5
+   * - ``rst_n``
+     - in
+     - 0.0 / 3.5
+     - clock-to-Q of the top's synchronizer plus up to 2.9 mm from the south
+       band; the sector's reset tree keeps about 3.2 ns after recovery
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, out
+     - 0.0 / 5.0 in func and mbist, 12.0 in shift
+     - the top's 3.0 ns (10.0 ns in shift) plus 2.0 ns for up to 3 mm
 
 Scan
 ----
@@ -344,7 +413,10 @@ top's pins. All 20 shift together, so they are balanced within 10% of each
 other: the sector chains within each sector, and the top's four against
 them, with short top segments ahead of sector chains where the top has more
 flops than a sector. Chains are stitched by location after global placement
-and never end on a synchronizer's first stage. The design has no clock
+and never end on a synchronizer's first stage. Each sector has 1,577 flops in
+chains of 394 to 395, and the top has 3,600, so each sector chain gets a top
+segment of 100 or 101 flops ahead of it and the top's own four chains take
+the rest, 495 to 497 flops in every one of the 20 chains. The design has no clock
 gates: the only candidates, the MBIST engines, are small, and gating them
 would have put untested logic on their scan path for little power.
 
