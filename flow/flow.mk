@@ -134,5 +134,11 @@ place: place-bbv_sector place-bbv_top
 abstract-bbv_sector: $(SECTOR_VIEWS)/abstract.done
 flow-checks: check-early-bbv_sector check-floorplan-bbv_sector check-early-bbv_top check-floorplan-bbv_top
 
-# CI: the sector through global placement and stitching with its checks, then the placed checks
-flow-ci: check-early-bbv_sector check-floorplan-bbv_sector
+# The top's floorplan rules (stack, channels, pin edges, macros) need only its floorplan
+.PHONY: check-floorplan-start-bbv_top
+check-floorplan-start-bbv_top: $(FLOW_BUILD)/bbv_top/3_scan.odb
+	$(call flow_check,bbv_top,floorplan,3_scan,start)
+
+# CI: the sector through global placement and stitching with its checks, then
+# the placed checks, and the top's floorplan
+flow-ci: check-early-bbv_sector check-floorplan-bbv_sector check-floorplan-start-bbv_top
