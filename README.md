@@ -79,8 +79,10 @@ The test command, which CI runs through `.ci/run`, is
 It compares the locked limits, runs the model's unit tests, checks that the
 committed cases are what the generator writes, runs `signoff run --only
 lock,design,bench,mutants` at both levels, takes `bbv_sector` through
-synthesis, floorplan, power grid, global placement and scan stitching with
-the flow checks, and runs `signoff run --early` on both levels.
+synthesis, floorplan, power grid, global placement, scan stitching and
+detailed placement with the flow checks, synthesizes the top on the sector's
+views and checks its floorplan, and runs `signoff run --early` on the placed
+sector and on the top's netlist. It takes about 20 minutes.
 
 Other targets: `make place` (both levels to detailed placement),
 `make image-bbv_sector`, `make cases` (rewrites `tests/cases/` from the
