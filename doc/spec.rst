@@ -139,7 +139,11 @@ store since cycle 32. After the last word of a map (cycle 71) rows 10 and
 11 are read in cycles 72 to 83, and the next map's row 0 in cycles 84 to
 89, so port B is never asked for two reads in one cycle. The next map
 overwrites a bank word about 60 cycles after its last read, and a word is
-never read and written in the same cycle. Every read is of one word a
+never read and written in the same cycle. Each bank therefore holds one map,
+written in place behind the scan, in the way of the single RAM buffer of
+*Hierarchical Architecture Design and Implementation of Discrete Fourier
+Transform* (English abstract), rather than a double buffer that would hold
+two. Every read is of one word a
 bank, 72 reads a map.
 
 The window tests two cells a cycle. The pair of word w is tested once word
