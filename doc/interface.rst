@@ -703,8 +703,8 @@ sector (k-1) mod 4's ``edge_next_in_*``.
      - in, out, out
      - east
      - MBIST start pulse and result
-   * - ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
-     - in, in, in, out
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
      - east
      - scan
 

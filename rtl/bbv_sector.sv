@@ -37,7 +37,6 @@ module bbv_sector #(
   input  logic                              bist_start,
   output logic                              bist_done,
   output logic                              bist_fail,
-  input  logic                              test_mode,
   input  logic                              scan_en,
   input  logic [3:0]                        scan_in,
   output logic [3:0]                        scan_out

@@ -192,7 +192,6 @@ module bbv_top (
     .bist_start           (sector_bist_start),
     .bist_done            (sector_bist_done[0]),
     .bist_fail            (sector_bist_fail[0]),
-    .test_mode            (test_mode),
     .scan_en              (scan_en),
     .scan_in              (scan_in[3:0]),
     .scan_out             (scan_out[3:0])
@@ -232,7 +231,6 @@ module bbv_top (
     .bist_start           (sector_bist_start),
     .bist_done            (sector_bist_done[1]),
     .bist_fail            (sector_bist_fail[1]),
-    .test_mode            (test_mode),
     .scan_en              (scan_en),
     .scan_in              (scan_in[7:4]),
     .scan_out             (scan_out[7:4])
@@ -272,7 +270,6 @@ module bbv_top (
     .bist_start           (sector_bist_start),
     .bist_done            (sector_bist_done[2]),
     .bist_fail            (sector_bist_fail[2]),
-    .test_mode            (test_mode),
     .scan_en              (scan_en),
     .scan_in              (scan_in[11:8]),
     .scan_out             (scan_out[11:8])
@@ -312,7 +309,6 @@ module bbv_top (
     .bist_start           (sector_bist_start),
     .bist_done            (sector_bist_done[3]),
     .bist_fail            (sector_bist_fail[3]),
-    .test_mode            (test_mode),
     .scan_en              (scan_en),
     .scan_in              (scan_in[15:12]),
     .scan_out             (scan_out[15:12])
