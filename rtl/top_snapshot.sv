@@ -1,7 +1,8 @@
 // Snapshot log of the vetoed pairs and its register readback.
 // An issued map hands over its vetoed pairs and clusters, and we write one 128-bit
 // record a cycle in pair order into u_snap0 (words 1 and 0) and u_snap1 (words 3
-// and 2), at most 63 records a map. One cycle in eight is never used by the log, so
+// and 2), at most 63 records a map. A pair is chosen in one cycle and its
+// clusters are fetched in the next. One cycle in eight is never used by the log, so
 // a register read waits at most eight cycles. A read takes the whole record at once
 // and holds words 1 to 3 for the following register reads.
 module top_snapshot #(
@@ -77,6 +78,13 @@ module top_snapshot #(
   logic                   records_left;
   logic                   step;
   logic                   select;
+  logic                   log_valid_q;
+
+  logic                   chosen_step;
+  logic                   chosen_valid;
+  logic [15:0]            chosen_map_number;
+  logic [FIRSTS-1:0]      chosen_first_select;
+  logic [PAIRS-1:0]       chosen_pair;
 
   logic [FIRSTS-1:0]      first_select;
   logic [CLUSTERS-1:0]    second_select;
@@ -116,11 +124,16 @@ module top_snapshot #(
   logic [63:0]            sram_wdata0;
   logic [63:0]            sram_wdata1;
 
-  // Pairs of the map and their clusters
+  // Pairs of the map and their clusters. The clusters are copied a cycle after
+  // the pairs, because the last pair chosen for the previous map fetches its
+  // clusters in the cycle after log_valid. The matcher holds cluster_data for
+  // the whole map, so the copy is the same.
   always_ff @(posedge clk) begin
     if (log_valid) begin
-      clusters <= cluster_data;
       log_map_number <= map_number;
+    end
+    if (log_valid_q) begin
+      clusters <= cluster_data;
     end
   end
 
@@ -128,10 +141,16 @@ module top_snapshot #(
     if (!rst_n) begin
       pending <= '0;
       slot <= '0;
+      log_valid_q <= 1'b0;
+      chosen_step <= 1'b0;
+      chosen_valid <= 1'b0;
       record_valid <= 1'b0;
     end else begin
       slot <= slot + 3'd1;
-      record_valid <= select;
+      log_valid_q <= log_valid;
+      chosen_step <= step;
+      chosen_valid <= select;
+      record_valid <= chosen_valid && !func_stop;
       if (func_stop) begin
         pending <= '0;
       end else if (log_valid) begin
@@ -231,15 +250,25 @@ module top_snapshot #(
 
   assign first_select = block_any & ~block_below;
 
+  // Chosen pair
+  always_ff @(posedge clk) begin
+    if (step) begin
+      chosen_map_number <= log_map_number;
+      chosen_first_select <= first_select;
+      chosen_pair <= pending_first;
+    end
+  end
+
+  // Its clusters
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_second_select
-    assign second_select[c] = |(pending_first & pairs_of_cluster(c, 1'b1));
+    assign second_select[c] = |(chosen_pair & pairs_of_cluster(c, 1'b1));
   end
 
   always_comb begin
     first_cluster = '0;
     second_cluster = '0;
     for (int c = 0; c < FIRSTS; c++) begin
-      first_cluster = first_cluster | ({30{first_select[c]}} & clusters[30*c +: 30]);
+      first_cluster = first_cluster | ({30{chosen_first_select[c]}} & clusters[30*c +: 30]);
     end
     for (int c = N; c < CLUSTERS; c++) begin
       second_cluster = second_cluster | ({30{second_select[c]}} & clusters[30*c +: 30]);
@@ -247,9 +276,9 @@ module top_snapshot #(
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
-      record_map_number <= log_map_number;
-      record_first_select <= first_select;
+    if (chosen_step) begin
+      record_map_number <= chosen_map_number;
+      record_first_select <= chosen_first_select;
       record_second_select <= second_select;
       record_first <= first_cluster;
       record_second <= second_cluster;
