@@ -4,8 +4,10 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 LEVELS = bbv_sector bbv_top
+.DEFAULT_GOAL := all
 
 include flow/flow.mk
+include flow/flat.mk
 
 .PHONY: all ci ci-layout lock model cases cases-check function early signoff-% $(LEVELS:%=function-%) $(LEVELS:%=early-%)
 
@@ -52,6 +54,33 @@ ci-function-%:
 ci-layout:
 	$(MAKE) flow-ci early NUM_CORES=4 SIGNOFF_CORES=4
 
-# A whole sign-off run of one level
+# A whole sign-off run of one level, recorded in runs/signoff.csv
 signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --record
+
+# Hand-off views of each level: GDS, LEF, Liberty a corner, netlist, SPEF and
+# the constraints of each mode
+HANDOFF = $(FLOW_BUILD)/handoff
+.PHONY: handoff $(LEVELS:%=handoff-%)
+handoff: $(LEVELS:%=handoff-%)
+
+$(LEVELS:%=handoff-%): handoff-%: abstract-%
+	rm -rf $(HANDOFF)/$*
+	mkdir -p $(HANDOFF)/$*
+	cp $(FLOW_BUILD)/$*/results/6_final.gds $(HANDOFF)/$*/$*.gds
+	cp $(FLOW_BUILD)/$*/results/6_final.v $(HANDOFF)/$*/$*.v
+	cp $(FLOW_BUILD)/$*/results/6_final.spef $(HANDOFF)/$*/$*.spef
+	cp $(FLOW_BUILD)/$*/abstract/$*.lef $(FLOW_BUILD)/$*/abstract/$*_*.lib $(HANDOFF)/$*/
+	cp flow/constraints/$*.sdc flow/constraints/$*.*.sdc $(HANDOFF)/$*/
+
+# Every level from its sources to GDS, the sign-off command on each, then the
+# project's own checks across the levels. Every step runs, and any failure
+# fails the whole.
+SIGNOFF_STEPS = handoff signoff-bbv_sector signoff-bbv_top flat-timing check-ir-split \
+  scan-sim four-state mbist-gls memory-report
+.PHONY: signoff
+signoff:
+	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || status=1; done; exit $$status
+
+# Gate-level scan, four-state and MBIST runs on the final netlists
+include tb/gls/gls.mk

@@ -301,6 +301,24 @@ synchronizers, and the core's reset state seen by the register port through
 a synchronizer that the core reset clears asynchronously, so that even a
 two-cycle reset pulse is seen.
 
+Clock trees are built at each level with leaves of at most eight sinks and
+repeaters every 100 um, since the kit's fanout limit of 8 binds clock nets
+too. The SRAM clock pins are left out of the build and then hung on the
+register tree: each SRAM gets its own leaf buffer, fed from the net that
+feeds the leaf nearest its clock pins, which is the leaf of its DOUT capture
+registers. The tree builder would otherwise clock the macros on a tree of
+their own, ahead of the registers, and take hold margin from every SRAM
+input.
+
+At the top, each sector's ``clk`` pin gets its own buffer beside the pin. The
+buffer is fed from the top's register tree at the point whose arrival leads
+the top registers' mean by the sector's insertion delay, read from the
+sector's slow Liberty view (``max_clock_tree_path``). The sector's registers
+then see the clock at the top registers' mean, which is what both levels'
+port budgets count from. The tree builder's own balancing of macro pins put
+the sectors 2 ns late in the first trial, because it ignored the insertion
+delay.
+
 
 Floorplan
 ---------
@@ -368,15 +386,22 @@ Partition port budgets
 
 Every partition port is registered next to its pin, so each cross-level path
 runs from a register in one partition to a register in another, or in the
-top. Each partition keeps 1.5 ns of the 7.5 ns period beside its pin and the
-top's wire gets the other 4.5 ns. After the 225 ps uncertainty a partition has
-1.275 ns from clock to pin, or from pin to capture. At the slow corner a
-clock-to-Q is about 0.3 ns, a ``sg13g2_buf_4`` 0.13 to 0.18 ns and a setup
-about 0.2 ns, which leaves about 0.8 ns for wire and buffering inside. The
-longest top route, the 2.8 mm wrap from sector 3 to sector 0, takes about
-1.4 ns with ``sg13g2_buf_8`` repeaters every 400 um, which leaves about 2.8 ns
-for clock arrival differences between the sectors. All minimum delays are 0,
-as at the top, so each partition carries its own hold margin.
+top. A partition keeps 2.0 ns of the 7.5 ns period beside its input pins and
+1.5 ns beside its outputs, and the top's wire gets the other 4.0 ns. After
+the 225 ps uncertainty an input has 1.775 ns from pin to capture and an
+output 1.275 ns from clock to pin. At the slow corner a clock-to-Q is about
+0.3 ns, a ``sg13g2_buf_4`` 0.13 to 0.18 ns and a setup about 0.35 ns, and the
+input side also carries the hold buffers of its port registers. The longest
+top route, the 2.8 mm wrap from sector 3 to sector 0, takes about 1.4 ns with
+``sg13g2_buf_8`` repeaters every 400 um, which leaves about 2.6 ns for clock
+arrival differences between the sectors.
+
+An input that comes from a register in another partition or in the top never
+changes sooner than 0.15 ns after the clock: a fast-corner clock-to-Q is at
+least 0.118 ns, and the driving partition's output buffer and our input
+buffer add to it. These inputs have a minimum delay of 0.15 ns. The links
+come from the top's pins through one buffer and keep a minimum of 0, as at
+the top.
 
 .. list-table::
    :header-rows: 1
@@ -392,8 +417,8 @@ as at the top, so each partition carries its own hold margin.
    * - ``edge_*_in_*``, ``run_enable``, ``threshold``, ``cfg_req``,
        ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``bist_start``
      - in
-     - 0.0 / 6.0
-     - 7.5 - 1.5
+     - 0.15 / 5.5
+     - 7.5 - 2.0
    * - ``edge_*_out_*``, ``map_*``, ``clus_*``, ``cfg_ack``, ``cfg_rdata``,
        ``bist_done``, ``bist_fail``
      - out
@@ -401,7 +426,7 @@ as at the top, so each partition carries its own hold margin.
      - 7.5 - 1.5
    * - ``rst_n``
      - in
-     - 0.0 / 3.5
+     - 0.15 / 3.5
      - clock-to-Q of the top's synchronizer plus up to 2.9 mm from the south
        band; the sector's reset tree keeps about 3.2 ns after recovery
    * - ``scan_en``, ``scan_in``, ``scan_out``

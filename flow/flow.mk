@@ -24,7 +24,8 @@ flow_stamp = mkdir -p $(dir $(2)) && $(call flow_hash,$(1)) > $(2).new && \
   if cmp -s $(2).new $(2); then rm $(2).new; else mv $(2).new $(2); fi
 
 FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
-FLOW_COMMON = $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/tracks.tcl $(FLOW_SCRIPTS)/routing.tcl
+FLOW_COMMON = $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/tracks.tcl $(FLOW_SCRIPTS)/routing.tcl \
+  $(FLOW_SCRIPTS)/rows.tcl
 
 SECTOR_RTL ?= $(filter-out %/bbv_top.sv $(wildcard $(FLOW_ROOT)/rtl/top_*.sv),$(wildcard $(FLOW_ROOT)/rtl/*.sv))
 TOP_RTL ?= $(filter-out %/bbv_sector.sv $(wildcard $(FLOW_ROOT)/rtl/sector_*.sv),$(wildcard $(FLOW_ROOT)/rtl/*.sv))
@@ -76,6 +77,27 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sum
 	  RUN_SCRIPT=$(FLOW_SCRIPTS)/$(3).tcl run
 endef
 
+# Final stage: database, netlist, DEF and SPEF, then the GDS streamed by the
+# flow with the macros' layouts merged in, and the constraints of each mode
+flow_results = $(FLOW_BUILD)/$(1)/results
+flow_orfs_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+define flow_final_rules
+$(call flow_results,$(1))/6_final.sum: FORCE | $(FLOW_BUILD)/$(1)/11_detail_route.odb
+	@$$(call flow_stamp,$(FLOW_BUILD)/$(1)/11_detail_route.sum $(FLOW_SCRIPTS)/final.tcl \
+	  $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_COMMON) $(call flow_sdc_files,$(1)) \
+	  $(wildcard $(FLOW_ROOT)/flow/constraints/$(1).*.sdc),$$@)
+
+$(call flow_results,$(1))/6_final.gds: $(call flow_results,$(1))/6_final.sum
+	$(call flow_orfs,$(1)) SDC_FILE=$(flow_sdc_$(1)) RUN_LOG_NAME_STEM=12_final \
+	  RUN_SCRIPT=$(FLOW_SCRIPTS)/final.tcl run
+	rm -f $(call flow_orfs_results,$(1))/6_1_merged.gds $(call flow_orfs_results,$(1))/6_final.gds
+	$(call flow_orfs,$(1)) do-gds
+	cp $(call flow_orfs_results,$(1))/6_final.gds $$@.new
+	cp $(FLOW_ROOT)/flow/constraints/$(1).sdc $(wildcard $(FLOW_ROOT)/flow/constraints/$(1).*.sdc) \
+	  $(call flow_results,$(1))/
+	mv $$@.new $$@
+endef
+
 # Checks read a database and write no output of their own. The early check
 # runs once the chains are stitched, since unstitched scan pins would read as
 # unconstrained endpoints.
@@ -100,38 +122,50 @@ $(call flow_stage_rules,$(1),4_pdn,pdn,3_scan,pdn)
 $(call flow_stage_rules,$(1),5_global_place,global_place,4_pdn,pins)
 $(call flow_stage_rules,$(1),6_scan_stitch,scan_stitch,5_global_place,scan_stitch)
 $(call flow_stage_rules,$(1),7_detail_place,detail_place,6_scan_stitch)
+$(call flow_stage_rules,$(1),8_cts,cts,7_detail_place)
+$(call flow_stage_rules,$(1),9_cts_repair,cts_repair,8_cts)
+$(call flow_stage_rules,$(1),10_global_route,global_route,9_cts_repair)
+$(call flow_stage_rules,$(1),11_detail_route,detail_route,10_global_route)
+$(call flow_final_rules,$(1))
 $(call flow_check_rules,$(1))
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1) image-$(1)
 synth-$(1): $(FLOW_BUILD)/$(1)/1_synth.odb
 floorplan-$(1): $(FLOW_BUILD)/$(1)/4_pdn.odb
 place-$(1): $(FLOW_BUILD)/$(1)/7_detail_place.odb
+cts-$(1): $(FLOW_BUILD)/$(1)/9_cts_repair.odb
+groute-$(1): $(FLOW_BUILD)/$(1)/10_global_route.odb
+route-$(1): $(FLOW_BUILD)/$(1)/11_detail_route.odb
+final-$(1): $(FLOW_BUILD)/$(1)/results/6_final.gds
 image-$(1): $(FLOW_BUILD)/$(1)/7_detail_place.odb
 	QT_QPA_PLATFORM=offscreen $(call flow_orfs,$(1)) RUN_LOG_NAME_STEM=image RUN_SCRIPT=$(FLOW_SCRIPTS)/image.tcl run
 endef
 
 $(foreach level,bbv_sector bbv_top,$(eval $(call flow_level_rules,$(level))))
 
-# Sector abstract for the top: LEF, and one Liberty view a corner, each
-# written in a session of its own so that no corner sees another's delays
-$(SECTOR_VIEWS)/abstract.sum: FORCE | $(FLOW_BUILD)/bbv_sector/7_detail_place.odb
-	@$(call flow_stamp,$(FLOW_BUILD)/bbv_sector/7_detail_place.sum $(FLOW_SCRIPTS)/abstract.tcl \
-	  $(FLOW_COMMON),$@)
+# Views of a routed level: LEF, and one Liberty view a corner, each written
+# in a session of its own so that no corner sees another's delays. The top
+# is built on the sector's.
+define flow_abstract_rules
+$(FLOW_BUILD)/$(1)/abstract/abstract.sum: FORCE | $(call flow_results,$(1))/6_final.gds
+	@$$(call flow_stamp,$(call flow_results,$(1))/6_final.sum $(FLOW_SCRIPTS)/abstract.tcl \
+	  $(FLOW_COMMON),$$@)
 
-$(SECTOR_VIEWS)/abstract.done: $(SECTOR_VIEWS)/abstract.sum
-	$(call flow_orfs,bbv_sector) SDC_FILE=$(SECTOR_SDC) RUN_LOG_NAME_STEM=abstract_slow \
-	  RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl ABSTRACT_CORNER=slow run
-	$(call flow_orfs,bbv_sector) SDC_FILE=$(SECTOR_SDC) RUN_LOG_NAME_STEM=abstract_fast \
-	  RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl ABSTRACT_CORNER=fast run
-	$(call flow_orfs,bbv_sector) SDC_FILE=$(SECTOR_SDC) RUN_LOG_NAME_STEM=abstract_typ \
-	  RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl ABSTRACT_CORNER=typ run
-	touch $@
+$(FLOW_BUILD)/$(1)/abstract/abstract.done: $(FLOW_BUILD)/$(1)/abstract/abstract.sum
+	$(foreach corner,slow fast typ,$(call flow_orfs,$(1)) SDC_FILE=$(flow_sdc_$(1)) \
+	  RUN_LOG_NAME_STEM=abstract_$(corner) RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl ABSTRACT_CORNER=$(corner) run && ) true
+	touch $$@
 
-.PHONY: synth floorplan place abstract-bbv_sector flow-checks flow-ci
+.PHONY: abstract-$(1)
+abstract-$(1): $(FLOW_BUILD)/$(1)/abstract/abstract.done
+endef
+
+$(foreach level,bbv_sector bbv_top,$(eval $(call flow_abstract_rules,$(level))))
+
+.PHONY: synth floorplan place flow-checks flow-ci
 synth: synth-bbv_sector synth-bbv_top
 floorplan: floorplan-bbv_sector floorplan-bbv_top
 place: place-bbv_sector place-bbv_top
-abstract-bbv_sector: $(SECTOR_VIEWS)/abstract.done
 flow-checks: check-early-bbv_sector check-floorplan-bbv_sector check-early-bbv_top check-floorplan-bbv_top
 
 # The top's floorplan rules (stack, channels, pin edges, macros) need only its floorplan

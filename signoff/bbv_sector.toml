@@ -18,14 +18,15 @@ sdc = ["flow/constraints/bbv_sector.shift.sdc"]
 name = "mbist"
 sdc = ["flow/constraints/bbv_sector.mbist.sdc"]
 
-# Partition port budgets: 1.5 ns of each cross-level path inside the partition
+# Partition port budgets: 2.0 ns beside the inputs and 1.5 ns beside the
+# outputs of each cross-level path; 0.15 ns at least from a register elsewhere
 [[timing.port]]
 name = ["link_data*", "link_valid", "link_start"]
 input_ns = [0.0, 3.3]
 
 [[timing.port]]
 name = ["edge_prev_in_*", "edge_next_in_*", "run_enable", "threshold*", "cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*", "bist_start"]
-input_ns = [0.0, 6.0]
+input_ns = [0.15, 5.5]
 
 [[timing.port]]
 name = ["edge_prev_out_*", "edge_next_out_*", "map_start", "map_end", "clus_*", "cfg_ack", "cfg_rdata*", "bist_done", "bist_fail"]
@@ -33,7 +34,7 @@ output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 3.5]
+input_ns = [0.15, 3.5]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]

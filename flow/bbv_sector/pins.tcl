@@ -49,6 +49,10 @@ foreach name [port_names *] {
     lappend east $name
   }
 }
-set_io_pin_constraint -pin_names $east -region right:*
+# The east pins face the logic band. Beside the macros, the only way west is
+# up or down the narrow east gap, and pins there overflowed it once each
+# port had its buffer.
+set_io_pin_constraint -pin_names $east \
+  -region right:[expr { $band_low * $to_um - 20.0 }]-[expr { $band_high * $to_um + 20.0 }]
 
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 1.0
+place_pins -hor_layers {Metal3 Metal5} -ver_layers Metal4 -min_distance 1.0

@@ -21,11 +21,13 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
 SECTOR_VIEWS = $(FLOW_BUILD)/bbv_sector/abstract
 export ADDITIONAL_LEFS = $(TOP_MACROS:%=$(SRAM_DIR)/lef/%.lef) $(SECTOR_VIEWS)/bbv_sector.lef
-export ADDITIONAL_GDS = $(TOP_MACROS:%=$(SRAM_DIR)/gds/%.gds)
+export ADDITIONAL_GDS = $(TOP_MACROS:%=$(SRAM_DIR)/gds/%.gds) $(FLOW_BUILD)/bbv_sector/results/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(TOP_MACROS:%=$(SRAM_DIR)/lib/%_slow_1p08V_125C.lib) \
                               $(SECTOR_VIEWS)/bbv_sector_slow.lib
 export ADDITIONAL_FAST_LIBS = $(TOP_MACROS:%=$(SRAM_DIR)/lib/%_fast_1p32V_m55C.lib) \
                               $(SECTOR_VIEWS)/bbv_sector_fast.lib
+export ADDITIONAL_TYP_LIBS = $(TOP_MACROS:%=$(SRAM_DIR)/lib/%_typ_1p20V_25C.lib) \
+                             $(SECTOR_VIEWS)/bbv_sector_typ.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # Corners: synthesis maps against the slow corner, where setup is judged
@@ -48,6 +50,9 @@ export MAX_PLACED_UTILIZATION = 0.70
 export MACRO_HALO = 5
 export CHANNEL_WIDTH = 30
 export PLACE_DENSITY = 0.70
+
+# The sector's abstract has no antenna data, so its pins get diodes at routing
+export HARDENED_BLOCKS = bbv_sector
 
 # Scan: four chains of the top's own, beside the sectors' sixteen
 export SCAN_CHAINS = 4

@@ -11,8 +11,6 @@ set_clock_uncertainty -setup 0.225 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Test controls
-# test_mode is a static pin, high only for scan, so every mode holds it at its value.
-set_case_analysis $shift [get_ports test_mode]
 # scan_en stays high for the whole of a shift and low in functional and MBIST operation.
 set_case_analysis $shift [get_ports scan_en]
 
@@ -35,19 +33,22 @@ set_input_delay {*}$outside -min 0.0 $link_inputs
 set_input_delay {*}$outside -max 3.3 $link_inputs
 
 # Edge exchange with the neighbouring sectors
-# Every partition port is registered, and each partition keeps 1.5 ns of the period beside its pin, which
-# leaves the top's wire 4.5 ns for the longest route, the 2.8 mm wrap from sector 3 to sector 0.
+# Every partition port is registered. A partition keeps 2.0 ns beside its
+# input pins and 1.5 ns beside its outputs, which leaves the top's wire 4.0 ns
+# for the longest route, the 2.8 mm wrap from sector 3 to sector 0. These
+# inputs come from a register in another partition or in the top, through
+# two port buffers, so they never change sooner than 0.15 ns after the clock.
 set edge_inputs [get_ports {edge_prev_in_* edge_next_in_*}]
-set_input_delay {*}$outside -min 0.0 $edge_inputs
-set_input_delay {*}$outside -max 6.0 $edge_inputs
+set_input_delay {*}$outside -min 0.15 $edge_inputs
+set_input_delay {*}$outside -max 5.5 $edge_inputs
 set edge_outputs [get_ports {edge_prev_out_* edge_next_out_*}]
 set_output_delay {*}$outside -min 0.0 $edge_outputs
 set_output_delay {*}$outside -max 6.0 $edge_outputs
 
 # Settings, configuration bus and BIST control from the top
 set control_inputs [get_ports {run_enable threshold* cfg_req cfg_write cfg_addr* cfg_wdata* bist_start}]
-set_input_delay {*}$outside -min 0.0 $control_inputs
-set_input_delay {*}$outside -max 6.0 $control_inputs
+set_input_delay {*}$outside -min 0.15 $control_inputs
+set_input_delay {*}$outside -max 5.5 $control_inputs
 
 # Clusters, map pulses, configuration answers and BIST results to the top
 set east_outputs [get_ports {map_start map_end clus_* cfg_ack cfg_rdata* bist_done bist_fail}]
@@ -56,7 +57,7 @@ set_output_delay {*}$outside -max 6.0 $east_outputs
 
 # Core reset, released by the top's synchronizer
 # The top gets 3.5 ns to bring it from the south band, and our reset tree the rest of the period.
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.15 [get_ports rst_n]
 set_input_delay {*}$outside -max 3.5 [get_ports rst_n]
 
 # Scan, the top's budget at its south edge and 2 ns for its wire

@@ -3,12 +3,17 @@ set stage_input $::env(WORK_HOME)/6_scan_stitch.odb
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/routing.tcl
 
-# Electrical repair: slew, capacitance and the kit's fanout limit of 8
+# A buffer at every input and output port, so that a port's wire never
+# loads the logic directly and hold buffers have a net to go on
 set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -placement
-repair_design -match_cell_footprint
+buffer_ports -inputs -outputs
 
-repair_timing -setup -skip_last_gasp -match_cell_footprint
+# Electrical repair: slew, capacitance and the kit's fanout limit of 8, with
+# a margin for sign-off's 12% more wire capacitance at the slow corner
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+
+repair_timing -setup -setup_margin 0.15 -skip_last_gasp -match_cell_footprint
 
 # The DOUT capture registers stay where global placement put them, in the
 # rows in front of their pins, and the other cells move around them

@@ -1,6 +1,7 @@
 # Scan stitching by location, after global placement
 set stage_input $::env(WORK_HOME)/5_global_place.odb
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/rows.tcl
 
 # Scan flops are the cells that scan_replace gave test pins
 set flops {}
@@ -114,20 +115,6 @@ proc pin_groups { pins size } {
     [pin_groups [lrange $sorted $half end] $size]]
 }
 
-# The nearest point on a row, where a new buffer can be legalized
-proc nearest_row_point { x y } {
-  set best ""
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    set row_x [expr { min(max($x, [$box xMin]), [$box xMax] - 6000) }]
-    set distance [expr { abs($row_x - $x) + abs([$box yMin] - $y) }]
-    if { $best == "" || $distance < [lindex $best 0] } {
-      set best [list $distance $row_x [$box yMin]]
-    }
-  }
-  return [lrange $best 1 2]
-}
-
 # A balanced buffer tree on scan_en, eight loads a buffer, each buffer at the
 # middle of its loads. The resizer's fanout repair strings small buffers five
 # deep on this net, which costs 2 ns of the functional budget that the free
@@ -145,7 +132,7 @@ while { [llength $pins] > 8 } {
   set master [[ord::get_db] findMaster [expr { $level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8" }]]
   foreach group [pin_groups $pins 8] {
     set name scan_en_tree_${level}_$index
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     set xs [lmap pin $group { lindex [$pin getAvgXY] 1 }]
     set ys [lmap pin $group { lindex [$pin getAvgXY] 2 }]

@@ -1,0 +1,261 @@
+# Clock tree, with the SRAM clock pins hung on its leaves
+set stage_input $::env(WORK_HOME)/7_detail_place.odb
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/routing.tcl
+source [file dirname [info script]]/rows.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# SRAM clock pins
+# The tree builder gives macros a tree of their own and clocks them ahead of
+# the registers, which takes hold margin from every SRAM input. We take the
+# SRAM clock pins off the net for the build and hang them on the register tree
+# afterwards, beside the leaf that clocks their DOUT capture registers.
+set sram_clock_pins [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [string match *_CLK [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL" } {
+      dict lappend sram_clock_pins $inst [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+
+# Hardened blocks' clock pins also leave the net for the build. A block
+# reaches its registers through its own tree, so its pin is hung on the
+# register tree afterwards, where the tree's arrival leads the registers'
+# mean by the block's insertion delay.
+set hardened [expr { [info exists ::env(HARDENED_BLOCKS)] ? $::env(HARDENED_BLOCKS) : {} }]
+set clock_net [[$block findBTerm clk] getNet]
+set block_clock_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ni $hardened } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] == $clock_net } {
+      lappend block_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# The kit's fanout limit of 8 binds the tree too: leaves of at most eight
+# sinks, and repeaters every 100 um on the trunk. Routed around the macros,
+# the top's tree reached a sixth of its registers 0.5 to 0.9 ns late, so the
+# tree ignores them and the legalizer moves its buffers off them.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
+  -repair_clock_nets -no_obstruction_aware
+
+# A new leaf buffer for each SRAM, fed from the net that feeds the leaf
+# nearest its clock pins, with the same cell, placed at the pins
+proc leaf_buffers { } {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { ![string match sg13g2_buf* [$master getName]] || [$inst getSourceType] != "TIMING" } {
+      continue
+    }
+    set output [$inst findITerm X]
+    if { [$output getNet] == "NULL" } {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if { [[$load getMTerm] getName] == "CLK" && ![[[$load getInst] getMaster] isBlock] } {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+set leaves [leaf_buffers]
+puts "Clock leaf buffers: [llength $leaves]"
+dict for {sram pins} $sram_clock_pins {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[lindex $pin 0] getAvgXY] -> x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set pin_x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+  set pin_y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+
+  set best ""
+  foreach leaf $leaves {
+    set feed [[$leaf findITerm A] getNet]
+    if { [llength [$feed getITerms]] > 8 } {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $best == "" || $distance < $best_distance } {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if { $best == "" } {
+    error "no clock leaf with a free fanout slot for [$sram getName]"
+  }
+
+  set name clk_sram_[regsub -all {[^A-Za-z0-9]} [$sram getName] _]
+  set buffer [odb::dbInst_create $block [$best getMaster] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm X] connect $net
+  foreach pin $pins {
+    [lindex $pin 0] connect $net
+  }
+  lassign [nearest_row_point $pin_x $pin_y] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[$sram getName]: [llength $pins] clock pins on $name, fed beside [$best getName]"
+}
+detailed_placement
+
+# Hardened blocks
+# The target arrival at a block's clock pin is the registers' mean arrival
+# less the block's insertion delay from its slow view. The pin gets its own
+# buffer, fed from the tree net whose arrival, plus the buffer and the wire
+# from the tap, comes closest. The first choice takes 0.15 ns for the buffer
+# and 0.2 ns a millimetre of wire. Up to three more passes move a pin that is
+# 50 ps or more off its target, each with the pin's own measured figure a
+# millimetre.
+proc tap_distance_mm { driver x y } {
+  lassign [$driver getLocation] tap_x tap_y
+  return [expr { (abs($tap_x - $x) + abs($tap_y - $y)) / double([[ord::get_db_tech] getDbUnitsPerMicron]) / 1000.0 }]
+}
+
+proc pick_tap { taps x y target per_mm } {
+  set best ""
+  foreach tap $taps {
+    lassign $tap driver arrival
+    set error [expr { abs($arrival + 0.15 + $per_mm * [tap_distance_mm $driver $x $y] - $target) }]
+    if { $best == "" || $error < $best_error } {
+      set best $driver
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+proc pin_arrival { iterm } {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+if { [llength $block_clock_pins] > 0 } {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set total 0.0
+  dict for {pin corners} $latencies {
+    set total [expr { $total + [dict get $corners slow] }]
+  }
+  set register_mean [expr { $total / [dict size $latencies] * 1e9 }]
+  puts [format "Registers' mean clock arrival at the slow corner: %.3f ns" $register_mean]
+
+  # Taps are the buffers of the core clock's tree, found from its port
+  # through buffers only, so none lies behind the register port's clock mux
+  set taps {}
+  set nets [list $clock_net]
+  while { [llength $nets] > 0 } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { ![$iterm isInputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]] } {
+          continue
+        }
+        set output [[$inst findITerm X] getNet]
+        if { $output == "NULL" } {
+          continue
+        }
+        lappend next $output
+        if { [llength [$output getITerms]] <= 8 } {
+          lappend taps [list $inst [get_property [get_pins [$inst getName]/X] arrival_max_rise]]
+        }
+      }
+    }
+    set nets $next
+  }
+
+  set hookups {}
+  foreach pin $block_clock_pins {
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    set insertion ""
+    foreach lib $::env(SLOW_LIB_FILES) {
+      if { [string match *${master}_slow.lib $lib] } {
+        set file [open $lib]
+        set text [read $file]
+        close $file
+        regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> insertion
+      }
+    }
+    if { $insertion == "" } {
+      error "no insertion delay for $master in its slow view"
+    }
+    lassign [$pin getAvgXY] -> pin_x pin_y
+    set target [expr { $register_mean - $insertion }]
+    set tap [pick_tap $taps $pin_x $pin_y $target 0.2]
+    set taps [lsearch -all -inline -not -index 0 $taps $tap]
+
+    set name clk_block_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$tap findITerm X] getNet]
+    [$buffer findITerm X] connect $net
+    $pin connect $net
+    lassign [nearest_row_point $pin_x $pin_y] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend hookups [list $pin $buffer $tap $target]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set moved {}
+    foreach hookup $hookups {
+      lassign $hookup pin buffer tap target
+      lassign [$pin getAvgXY] -> pin_x pin_y
+      set tap_arrival [get_property [get_pins [$tap getName]/X] arrival_max_rise]
+      if { abs([pin_arrival $pin] - $target) < 0.05 } {
+        lappend moved $hookup
+        continue
+      }
+      set per_mm [expr { max(0.0, [pin_arrival $pin] - $tap_arrival - 0.15) \
+        / max(0.1, [tap_distance_mm $tap $pin_x $pin_y]) }]
+      set next [pick_tap [concat $taps [list [list $tap $tap_arrival]]] $pin_x $pin_y $target $per_mm]
+      if { $next != $tap } {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [[$next findITerm X] getNet]
+        set taps [lsearch -all -inline -not -index 0 $taps $next]
+        lappend taps [list $tap $tap_arrival]
+      }
+      lappend moved [list $pin $buffer $next $target]
+    }
+    set hookups $moved
+    estimate_parasitics -placement
+  }
+  foreach hookup $hookups {
+    lassign $hookup pin buffer tap target
+    puts [format "%s/%s: clock pin arrival %.3f ns, target %.3f ns, at the slow corner, fed from %s" \
+      [[$pin getInst] getName] [[$pin getMTerm] getName] [pin_arrival $pin] $target \
+      [[[[$buffer findITerm A] getNet] getFirstDriverInst] getName]]
+  }
+}
+
+report_clock_skew -setup
+check_placement -verbose
+
+# Supplies of the cells added in this stage
+global_connect
+
+write_db $::env(WORK_HOME)/8_cts.odb
