@@ -71,6 +71,8 @@ module top_snapshot #(
   logic [PAIRS-1:0]       pending;
   logic [PAIRS-1:0]       pending_first;
   logic [FIRSTS-1:0]      block_any;
+  logic [FIRSTS-1:0]      block_multiple;
+  logic [FIRSTS-1:0]      log_any;
   logic [FIRSTS-1:0]      block_below;
   logic [30*CLUSTERS-1:0] clusters;
   logic [15:0]            log_map_number;
@@ -140,6 +142,7 @@ module top_snapshot #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
+      block_any <= '0;
       slot <= '0;
       log_valid_q <= 1'b0;
       chosen_step <= 1'b0;
@@ -153,10 +156,13 @@ module top_snapshot #(
       record_valid <= chosen_valid && !func_stop;
       if (func_stop) begin
         pending <= '0;
+        block_any <= '0;
       end else if (log_valid) begin
         pending <= log_pairs;
+        block_any <= log_any;
       end else if (step) begin
         pending <= pending & ~pending_first;
+        block_any <= block_any & ~(first_select & ~block_multiple);
       end
     end
   end
@@ -219,11 +225,15 @@ module top_snapshot #(
   // Next pair in order. The pair registers load on every step, empty or not,
   // so that only the valid flag waits for the OR of all pending pairs.
   assign step = slot != READ_SLOT && !func_stop && records_left;
-  assign select = step && |pending;
+  assign select = step && |block_any;
 
   // Lowest pending pair, in two levels: the lowest block of pairs with a
   // pending pair, and the lowest pending pair inside each block. Pairs are
   // ordered by first cluster, so each priority chain is at most 3N long.
+  // Whether each block has a pending pair is kept in block_any, a register
+  // beside pending, so that the block priority starts from flops and runs
+  // beside the chains inside the blocks rather than after them. A block
+  // empties when its only pending pair is chosen.
   for (genvar c = 0; c < FIRSTS; c++) begin : g_block
     localparam int START = block_start(c);
     localparam int SIZE = (3 - c / N) * N;
@@ -232,12 +242,14 @@ module top_snapshot #(
     logic [SIZE-1:0] below;
 
     assign block = pending[START +: SIZE];
-    assign block_any[c] = |block;
+    assign log_any[c] = |log_pairs[START +: SIZE];
     assign below[0] = 1'b0;
 
     for (genvar m = 1; m < SIZE; m++) begin : g_below
       assign below[m] = |block[m-1:0];
     end
+
+    assign block_multiple[c] = |(block & below);
 
     assign pending_first[START +: SIZE] = block & ~below & {SIZE{first_select[c]}};
   end
