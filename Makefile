@@ -76,7 +76,7 @@ $(LEVELS:%=handoff-%): handoff-%: abstract-%
 # Every level from its sources to GDS, the sign-off command on each, then the
 # project's own checks across the levels. Every step runs, and any failure
 # fails the whole.
-SIGNOFF_STEPS = handoff signoff-bbv_sector signoff-bbv_top flat-timing check-ir-split \
+SIGNOFF_STEPS = handoff power-sources-bbv_top signoff-bbv_sector signoff-bbv_top flat-timing check-ir-split \
   scan-sim four-state mbist-gls memory-report
 .PHONY: signoff
 signoff:

@@ -65,11 +65,12 @@ $(FLOW_BUILD)/$(1)/1_synth.odb: $(FLOW_BUILD)/$(1)/1_synth.sum
 	cp $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_synth.odb $$@
 endef
 
-# One OpenROAD stage: level, stage, script, previous stage, the level's own scripts it reads
+# One OpenROAD stage: level, stage, script, previous stage, the level's own
+# scripts it reads, other shared scripts it runs
 define flow_stage_rules
 $(FLOW_BUILD)/$(1)/$(2).sum: FORCE | $(FLOW_BUILD)/$(1)/$(4).odb
 	@$$(call flow_stamp,$(FLOW_BUILD)/$(1)/$(4).sum $(FLOW_SCRIPTS)/$(3).tcl \
-	  $(5:%=$(FLOW_ROOT)/flow/$(1)/%.tcl) $(FLOW_ROOT)/flow/$(1)/config.mk \
+	  $(5:%=$(FLOW_ROOT)/flow/$(1)/%.tcl) $(6:%=$(FLOW_SCRIPTS)/%.tcl) $(FLOW_ROOT)/flow/$(1)/config.mk \
 	  $(FLOW_COMMON) $(call flow_sdc_files,$(1)),$$@)
 
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sum
@@ -82,13 +83,13 @@ endef
 flow_results = $(FLOW_BUILD)/$(1)/results
 flow_orfs_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 define flow_final_rules
-$(call flow_results,$(1))/6_final.sum: FORCE | $(FLOW_BUILD)/$(1)/11_detail_route.odb
-	@$$(call flow_stamp,$(FLOW_BUILD)/$(1)/11_detail_route.sum $(FLOW_SCRIPTS)/final.tcl \
+$(call flow_results,$(1))/6_final.sum: FORCE | $(FLOW_BUILD)/$(1)/12_eco.odb
+	@$$(call flow_stamp,$(FLOW_BUILD)/$(1)/12_eco.sum $(FLOW_SCRIPTS)/final.tcl \
 	  $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_COMMON) $(call flow_sdc_files,$(1)) \
 	  $(wildcard $(FLOW_ROOT)/flow/constraints/$(1).*.sdc),$$@)
 
 $(call flow_results,$(1))/6_final.gds: $(call flow_results,$(1))/6_final.sum
-	$(call flow_orfs,$(1)) SDC_FILE=$(flow_sdc_$(1)) RUN_LOG_NAME_STEM=12_final \
+	$(call flow_orfs,$(1)) SDC_FILE=$(flow_sdc_$(1)) RUN_LOG_NAME_STEM=13_final \
 	  RUN_SCRIPT=$(FLOW_SCRIPTS)/final.tcl run
 	rm -f $(call flow_orfs_results,$(1))/6_1_merged.gds $(call flow_orfs_results,$(1))/6_final.gds
 	$(call flow_orfs,$(1)) do-gds
@@ -126,6 +127,7 @@ $(call flow_stage_rules,$(1),8_cts,cts,7_detail_place)
 $(call flow_stage_rules,$(1),9_cts_repair,cts_repair,8_cts)
 $(call flow_stage_rules,$(1),10_global_route,global_route,9_cts_repair)
 $(call flow_stage_rules,$(1),11_detail_route,detail_route,10_global_route)
+$(call flow_stage_rules,$(1),12_eco,eco,11_detail_route,,extract)
 $(call flow_final_rules,$(1))
 $(call flow_check_rules,$(1))
 
@@ -161,6 +163,16 @@ abstract-$(1): $(FLOW_BUILD)/$(1)/abstract/abstract.done
 endef
 
 $(foreach level,bbv_sector bbv_top,$(eval $(call flow_abstract_rules,$(level))))
+
+# The top's supply feed points for sign-off, from its routed grid. The
+# configuration includes a committed copy, which sign-off compares with this.
+$(FLOW_BUILD)/bbv_top/power_sources.toml: $(FLOW_BUILD)/bbv_top/results/6_final.gds $(FLOW_SCRIPTS)/power_sources.tcl
+	WORK_HOME=$(FLOW_BUILD)/bbv_top POWER_SOURCES_OUT=$@.new openroad -no_init -exit -threads 1 \
+	  $(FLOW_SCRIPTS)/power_sources.tcl
+	mv $@.new $@
+
+.PHONY: power-sources-bbv_top
+power-sources-bbv_top: $(FLOW_BUILD)/bbv_top/power_sources.toml
 
 .PHONY: synth floorplan place flow-checks flow-ci
 synth: synth-bbv_sector synth-bbv_top

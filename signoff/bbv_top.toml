@@ -1,4 +1,4 @@
-include = "signoff/bbv_top.limits.toml"
+include = ["signoff/bbv_top.limits.toml", "signoff/bbv_top.sources.toml"]
 design = "design.json"
 
 [files]
@@ -90,6 +90,32 @@ model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+
+# Clock-domain crossings of the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.port_request", "u_reg_port.core_ack"]
+reason = "request and acknowledge of the four-phase handshake, each through a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_write", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
+reason = "held from the request until the core has seen it through the request synchronizer and copied them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_rdata"]
+reason = "held while the acknowledge is high, and taken by the port side only once the acknowledge synchronizer shows it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "each reset asserts asynchronously and is released through a reset synchronizer in each domain"
+
+# The supply feed points are written from the routed grid
+[[rebuilt]]
+committed = "signoff/bbv_top.sources.toml"
+built = "build/bbv_top/power_sources.toml"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,6 +1,6 @@
 # Final database, netlist, DEF and extracted parasitics
 set ::clock_tree_built 1
-set stage_input $::env(WORK_HOME)/11_detail_route.odb
+set stage_input $::env(WORK_HOME)/12_eco.odb
 source [file dirname [info script]]/load.tcl
 
 # Functional mode for the reports: scan_en and test_mode held low again
@@ -40,11 +40,11 @@ report_tns -max
 report_tns -min
 foreach corner $::env(CORNERS) {
   report_checks -path_delay max -scenes $corner -sort_by_slack -group_path_count 5 \
-    -fields {slew capacitance fanout} > $reports/12_timing_setup_$corner.rpt
+    -fields {slew capacitance fanout} > $reports/13_timing_setup_$corner.rpt
   report_checks -path_delay min -scenes $corner -sort_by_slack -group_path_count 5 \
-    -fields {slew capacitance fanout} > $reports/12_timing_hold_$corner.rpt
+    -fields {slew capacitance fanout} > $reports/13_timing_hold_$corner.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_drv.rpt
-report_clock_skew -setup > $reports/12_clock_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/13_drv.rpt
+report_clock_skew -setup > $reports/13_clock_skew.rpt
 report_design_area
 report_cell_usage

@@ -34,6 +34,8 @@ foreach net_name {VDD VSS} {
 }
 set file [open $::env(POWER_SOURCES_OUT) w]
 puts $file "# Written by flow/scripts/power_sources.tcl from the routed top"
+puts $file "# Supply feed points at the die's east and west edges, one at each end of every TopMetal2 strap"
+puts $file {[power]}
 puts $file [join $lines "\n"]
 close $file
 puts "Feed points written to $::env(POWER_SOURCES_OUT)"

@@ -1,0 +1,105 @@
+# Electrical and timing repair on the routed database, with extracted parasitics
+set ::clock_tree_built 1
+set stage_input $::env(WORK_HOME)/11_detail_route.odb
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/routing.tcl
+source [file dirname [info script]]/rows.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Sign-off reads the slow corner with 12% more wire capacitance than these
+# nominal rules, so the repairs keep the same margins as the earlier stages.
+# The routed wires are extracted in a session of their own.
+set spef $::env(WORK_HOME)/12_eco_routed.spef
+set ::env(EXTRACT_ODB) $stage_input
+set ::env(EXTRACT_SPEF) $spef
+exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) [file dirname [info script]]/extract.tcl \
+  >@ stdout 2>@ stderr
+read_spef $spef
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_drv_before.rpt
+
+# New and resized cells need room, so the fill goes while they are placed
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# Macro inputs with slow edges
+# A macro input whose edge is slower than 0.45 ns here gets a buffer in the
+# first row beside its pin. The resizer's own repair places its buffers by
+# wire-load estimates on a routed database, up to 400 um from the pin.
+set rerouted {}
+set slow_pins 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || ![$iterm isInputSignal] || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+    if { $slew < 0.45 } {
+      continue
+    }
+    lassign [$iterm getAvgXY] -> x y
+    lassign [nearest_row_point $x $y] row_x row_y
+    lappend rerouted $net
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pin \
+      -location [list [expr { $row_x / double($dbu) }] [expr { $row_y / double($dbu) }]] \
+      -buffer_name eco_slew_buffer_$slow_pins -net_name eco_slew_$slow_pins
+    lappend rerouted [$iterm getNet]
+    puts [format "%s: %.3f ns, buffered" [$inst getName]/[[$iterm getMTerm] getName] $slew]
+    incr slow_pins
+  }
+}
+puts "Macro inputs buffered: $slow_pins"
+
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp -match_cell_footprint
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+detailed_placement
+
+# Every net with a new, resized or moved cell is routed again
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name]
+       && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr changed
+    }
+  }
+}
+foreach net $rerouted {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+  }
+}
+puts "Nets routed again after the repair: $changed"
+global_route -end_incremental -congestion_report_file $reports/12_congestion.rpt
+
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+check_placement
+global_connect
+detailed_route -output_drc $reports/12_route_drc.rpt -verbose 1
+check_antennas -report_file $reports/12_antennas.rpt
+if { ![design_is_routed] } {
+  error "nets are left unrouted"
+}
+
+report_design_area
+
+write_db $::env(WORK_HOME)/12_eco.odb
