@@ -157,6 +157,16 @@ def full_map(rng, n):
                           for _ in range(m.SECTORS)])
 
 
+def dense_map(rng, threshold=40):
+    """Seeds as close as local maxima allow: local columns 0, 4 and 8 in even rows and 2, 6 and
+    10 in odd rows, so that the scan finds a seed in every other word."""
+    energy = noise_map(rng, 6)
+    for row in range(m.ROWS):
+        for column in range(2 * (row % 2), m.COLUMNS, 4):
+            energy[row][column] = rng.randrange(threshold + 20, 4096)
+    return energy
+
+
 def row_region(row):
     """Region that lookup_entry gives a cluster of a row with a small theta offset."""
     return 1 if row < 4 else (0 if row < 8 else 2)
@@ -1166,6 +1176,7 @@ def case_mbist_faults(case):
     case.block.core_reset()
     case.read(m.ID)
     case.read(m.PORT_STATUS)
+    read_bist_reset_values(case)
     case.emit("NOFAULTS")
     emit_faults(case, TEST_MODE_FAULTS)
     case.emit(f"TASK bist_glitch {GLITCH_CYCLES:x}")
@@ -1208,7 +1219,8 @@ def case_bist_traffic(case):
         if index == 10:
             options["hold"] = True
             options["pre"] = [(m.CTRL, 1)]
-        stream.add(back_to_back_map(rng), **options)
+        # seeds still in the pipeline when BIST stops the lookups
+        stream.add(dense_map(rng) if index in (8, 9) else back_to_back_map(rng), **options)
 
     def after_bist():
         case.emit("WAITX 2")
@@ -1234,9 +1246,12 @@ def case_core_reset(case):
     stream = Stream(rng)
     for index in range(9):
         options = {}
+        # word 29 is at the pins with the veto word of the map before
+        if index == 1:
+            options["reset"] = (29, 2)
         if index == 4:
             options["reset"] = (25, 3)
-        if index == 7:
+        if index in (2, 7):
             options["hold"] = True
             options["pre"] = [(m.CTRL, 1)]
         stream.add(back_to_back_map(rng), **options)
@@ -1258,6 +1273,7 @@ def case_core_reset(case):
     case.run(stream, between=after_reset)
     case.read_counters()
     case.read(m.SNAP_STATUS)
+    case.read_status()
 
     # an access waits while the core is in reset
     case.emit(f"TASK core_hold {m.THRESHOLD + 2:03x} 00000123")
@@ -1545,22 +1561,24 @@ def logging_map(case, scratch, target, check):
     raise CaseError(f"no map with {target} vetoed pairs")
 
 
-def hub_map(case, rng, hub, ranks, spokes):
-    """Clusters of sector hub at the given ranks lie in rows 1 and 2 and its others in rows 5 and
-    6, the spoke sectors are full in rows 9 and 10 and the other sectors are empty. With theta
-    196 +- 28 only the forward hub clusters pair, each with every spoke cluster, so the matched
-    pairs crowd into one or two groups of N x N pair numbers without saturating the count."""
+def hub_map(case, rng, hubs, spokes):
+    """Clusters of each hub sector at the ranks that hubs gives lie in rows 1 and 2 and its others
+    in rows 5 and 6, the spoke sectors are full in rows 9 and 10 and the other sectors are empty.
+    With theta 196 +- 28 only the forward hub clusters pair, each with every spoke cluster, so
+    the matched pairs crowd into one or two groups of N x N pair numbers without saturating the
+    count."""
     settings = m.Settings(theta_sum=196, theta_win=28, phi_win=31, esum_max=0x1FFFF)
     pairs = m.pair_list(case.n)
     expected = {tuple(sorted((case.n * hub + rank, case.n * k + other)))
-                for rank in ranks for k in spokes for other in range(case.n)}
+                for hub, ranks in hubs.items() for rank in ranks for k in spokes for other in range(case.n)}
     for _ in range(2000):
         energy = noise_map(rng, 6)
-        for position in range(max(ranks) + 1):
-            row = rng.choice([1, 2] if position in ranks else [5, 6])
-            seed = int(4000 / 2.5 ** position)
-            place_block(energy, row, 12 * hub + 2 + 3 * position,
-                        falling_block(rng, seed, seed // 8, seed // 4))
+        for hub, ranks in hubs.items():
+            for position in range(max(ranks) + 1):
+                row = rng.choice([1, 2] if position in ranks else [5, 6])
+                seed = int(4000 / 2.5 ** position)
+                place_block(energy, row, 12 * hub + 2 + 3 * position,
+                            falling_block(rng, seed, seed // 8, seed // 4))
         for k in spokes:
             for position in range(case.n):
                 seed = rng.randrange(800, 4000)
@@ -1573,7 +1591,7 @@ def hub_map(case, rng, hub, ranks, spokes):
         if matched == expected:
             case.note("hub maps")
             return energy
-    raise CaseError(f"no hub map for sector {hub}")
+    raise CaseError(f"no hub map for sectors {sorted(hubs)}")
 
 
 def pair_count_stream(case, rng):
@@ -1585,7 +1603,62 @@ def pair_count_stream(case, rng):
                (1, [2], [2, 3]), (2, [0, 1], [3])]
     theta = [(m.THETA, 196 | (28 << 16))]
     for index, (hub, ranks, spokes) in enumerate(t for t in targets if max(t[1]) < case.n):
-        stream.add(hub_map(case, rng, hub, ranks, spokes), pre=theta if index == 0 else [])
+        stream.add(hub_map(case, rng, {hub: ranks}, spokes), pre=theta if index == 0 else [])
+    return stream
+
+
+def split_block_stream(case, rng):
+    """Hub maps whose logged pairs lie in blocks of one first cluster with empty blocks between
+    them, within one sector and across sectors. At most one hub has clusters below its ranks,
+    since barrel clusters of two hubs would pair."""
+    stream = Stream(rng)
+    targets = [({0: [0, 2]}, [1, 3]), ({0: [0, 3]}, [2]), ({0: [1, 3]}, [1, 2]), ({1: [0, 2]}, [3]),
+               ({1: [1, 3]}, [2, 3]), ({2: [0, 2]}, [3]), ({2: [0, 3]}, [3]), ({0: [0], 2: [1]}, [3]),
+               ({0: [1], 1: [0]}, [3]), ({0: [2], 1: [0]}, [2, 3]), ({0: [0], 1: [2]}, [3])]
+    for hubs, spokes in targets:
+        if max(max(ranks) for ranks in hubs.values()) < case.n:
+            stream.add(hub_map(case, rng, hubs, spokes))
+    return stream
+
+
+def window_stream(case, rng, count=20):
+    """Full maps with one window set on the pairs' own values and the others open. Each bound
+    falls on a pair's value or one beside it, and few pairs lie inside, so that the veto word
+    counts them exactly."""
+    stream = Stream(rng)
+    current = dict(case.block.registers)
+    for index in range(count):
+        energy = full_map(rng, case.n)
+        sectors = m.find_clusters(energy, [40] * m.SECTORS, case.table, case.n)
+        clusters = {case.n * k + rank: c for k, found in enumerate(sectors) for rank, c in enumerate(found)}
+        pairs = [(clusters[i], clusters[j]) for i, j in m.pair_list(case.n) if i in clusters and j in clusters
+                 and m.pair_class(clusters[i].region, clusters[j].region) is not None]
+        kind = ("energy", "theta", "energy", "phi")[index % 4]
+        if kind == "energy":
+            values = sorted({a.energy + b.energy for a, b in pairs})
+        elif kind == "theta":
+            values = sorted({a.theta + b.theta for a, b in pairs})
+        else:
+            values = sorted({abs(m.delta_phi(a, b) - 24) for a, b in pairs})
+        low = rng.randrange(len(values)) if kind != "phi" else rng.randrange(min(3, len(values)))
+        high = min(len(values) - 1, low + rng.randrange(4))
+        lower = values[low] + rng.choice([0, 1])
+        upper = values[high] - rng.choice([0, 1])
+        wanted = {m.THETA: 255 | (255 << 16), m.PHI_WIN: 31, m.ESUM_MIN: 0, m.ESUM_MAX: 0x1FFFF}
+        if kind == "energy":
+            wanted[m.ESUM_MIN] = lower
+            wanted[m.ESUM_MAX] = max(upper, 0)
+        elif kind == "theta":
+            if (upper - lower) % 2:
+                upper = values[high] - 1 if upper == values[high] else values[high]
+            upper = max(upper, lower)
+            wanted[m.THETA] = (lower + upper) // 2 | ((upper - lower) // 2 << 16)
+        else:
+            wanted[m.PHI_WIN] = max(values[low] - rng.choice([0, 1]), 0)
+        pre = [(address, value) for address, value in wanted.items() if current.get(address) != value]
+        current.update(wanted)
+        stream.add(energy, pre=pre)
+        case.note(f"{kind} window maps")
     return stream
 
 
@@ -1655,6 +1728,17 @@ def case_open_windows(case):
     # pair counts and classes with every pair open, then pairs crowded into one group
     case.open_windows()
     case.run(pair_count_stream(case, rng))
+    case.read_counters()
+
+    # pairs logged from blocks with empty blocks between them, each record read back
+    first = len(case.rings)
+    case.run(split_block_stream(case, rng))
+    for logged in case.rings[first:]:
+        for index in range(logged.count):
+            case.snap((logged.start + index) % 256)
+
+    # each bound of each window on the pairs' own values
+    case.run(window_stream(case, rng))
     case.read_counters()
 
 

@@ -190,6 +190,41 @@ module bbv_tb;
                    veto_valid == summary_valid)
     else fail("veto_valid and summary_valid differ");
 
+  // Reset values while each reset is held. We check a tenth of a cycle after the reset falls,
+  // since some pulses fall on the very edge at which the outputs are sampled.
+  realtime     core_reset_time = 0.0;
+  realtime     port_reset_time = 0.0;
+
+  function automatic void check_core_reset_values();
+    if (checks_on && !rst_n && {veto_valid, summary_valid, bist_done, bist_fail} !== 4'b0000)
+      fail($sformatf("veto_valid %b, summary_valid %b, bist_done %b, bist_fail %b during a core reset",
+                     veto_valid, summary_valid, bist_done, bist_fail));
+  endfunction
+
+  function automatic void check_port_reset_values();
+    if (checks_on && !reg_rst_n && reg_ack !== 1'b0) fail("reg_ack is not low during a register-port reset");
+  endfunction
+
+  always @(negedge rst_n) begin
+    core_reset_time = $realtime;
+    #(period_ns / 10.0);
+    check_core_reset_values();
+  end
+
+  always @(negedge reg_rst_n) begin
+    port_reset_time = $realtime;
+    #(period_ns / 10.0);
+    check_port_reset_values();
+  end
+
+  always @(negedge clk) begin
+    if ($realtime - core_reset_time >= period_ns / 10.0) check_core_reset_values();
+  end
+
+  always @(negedge host_clk) begin
+    if ($realtime - port_reset_time >= period_ns / 10.0) check_port_reset_values();
+  end
+
   // Main sequence
   initial begin
     logic [31:0] id;

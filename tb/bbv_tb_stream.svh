@@ -120,13 +120,14 @@ task automatic drive_line(item_t item);
   line_cycle.push_back(cycle);
 endtask
 
-// Maps that RUN ignores, sent while a held map waits for GO
+// Maps that RUN ignores, sent while a held map waits for GO. Each has a drop and a start
+// inside it, which set no LINK_STATUS bit while the receivers are idle.
 task automatic fill_until_go();
   while (!go_flag) begin
     for (int w = 0; w < 72; w++) begin
       link_edge();
-      link_valid = '1;
-      link_start = w == 0 ? '1 : '0;
+      link_valid = w == 40 ? '0 : '1;
+      link_start = w == 0 || w == 56 ? '1 : '0;
       for (int k = 0; k < 4; k++) link_data[k] = $urandom;
     end
   end
