@@ -51,6 +51,12 @@ export MACRO_HALO = 5
 export CHANNEL_WIDTH = 30
 export PLACE_DENSITY = 0.70
 
+# Global routing of the top's strip converges slowly: after 50 rip-up rounds
+# the router was still retrying, so it stops after 10 and the detailed router
+# takes what overflow is left
+export GLOBAL_ROUTE_ITERATIONS = 10
+export GLOBAL_ROUTE_ALLOW_CONGESTION = 1
+
 # The sector's abstract has no antenna data, so its pins get diodes at routing
 export HARDENED_BLOCKS = bbv_sector
 

@@ -52,8 +52,16 @@ if { $diodes > 0 } {
   detailed_placement
 }
 
+# A level may stop the rip-up rounds early and leave the overflow that is
+# left to the detailed router (GLOBAL_ROUTE_ITERATIONS, GLOBAL_ROUTE_ALLOW_CONGESTION)
+set route_args [list -congestion_iterations \
+  [expr { [info exists ::env(GLOBAL_ROUTE_ITERATIONS)] ? $::env(GLOBAL_ROUTE_ITERATIONS) : 50 }]]
+if { [info exists ::env(GLOBAL_ROUTE_ALLOW_CONGESTION)] && $::env(GLOBAL_ROUTE_ALLOW_CONGESTION) } {
+  lappend route_args -allow_congestion
+}
+
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/10_congestion.rpt -verbose
+global_route {*}$route_args -congestion_report_file $reports/10_congestion.rpt -verbose
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
@@ -64,7 +72,7 @@ repair_timing -setup -setup_margin 0.15 -skip_last_gasp -match_cell_footprint
 repair_timing -hold -hold_margin 0.1 -match_cell_footprint
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/10_congestion_repair.rpt
+global_route -end_incremental {*}[lrange $route_args 2 end] -congestion_report_file $reports/10_congestion_repair.rpt
 
 # Antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
