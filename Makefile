@@ -28,11 +28,11 @@ cases-check:
 lock:
 	$(SIGNOFF) lock
 
-# Design, bench and mutants; the sector is tested where it stands in the top
+# Design, bench, coverage and mutants; the sector is tested where it stands in the top
 function: $(LEVELS:%=function-%)
 
 $(LEVELS:%=function-%): function-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/$*.function
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/$*.function
 
 # Constraints and taps before routing
 early: $(LEVELS:%=early-%)

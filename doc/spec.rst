@@ -315,9 +315,12 @@ buffer is fed from the top's register tree at the point whose arrival leads
 the top registers' mean by the sector's insertion delay, read from the
 sector's slow Liberty view (``max_clock_tree_path``). The sector's registers
 then see the clock at the top registers' mean, which is what both levels'
-port budgets count from. The tree builder's own balancing of macro pins put
-the sectors 2 ns late in the first trial, because it ignored the insertion
-delay.
+port budgets count from. The tree builder's own balancing of macro pins
+leaves the insertion delay out, and put the sectors' registers about 2 ns
+behind the top's (``runs/2026-12-21-top-clock-tree.rst``). The trees are
+also built without regard to the macros, which the legalizer then moves
+the buffers off: routed round them, a sixth of the top's registers got the
+clock 0.5 to 0.9 ns late.
 
 
 Floorplan
@@ -497,3 +500,22 @@ dominate it. No logic was added or removed to move these figures.
 With N = 4 a map has up to 96 matched pairs, which is more than the log's 63
 records a map, so ``DROP_COUNT`` counts the rest, and the pair number in a
 snapshot record takes seven bits.
+
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 4687e38. The last changes before
+the freeze came from the first routed runs: the sector lost its unused
+``test_mode`` input, and the snapshot logger fetches a chosen pair's
+clusters one cycle after choosing it and keeps each pair block's pending
+flag in a register (``runs/2026-12-21-top-clock-tree.rst``). From now on an
+RTL change needs a reason from a report, a review or a failing test, and it
+is made as a patch in ``eco/`` with its own sign-off configuration, so that
+the frozen RTL and scripts still rebuild their database.
+
+Two findings wait for such a change. The mutant runs show that
+``port_running`` in ``top_reg_port`` changes nothing at the ports, because
+``request_sync`` is already low whenever it could differ, and coverage shows
+that the ``sum >= 6`` arm of ``row_mod3`` in ``sector_edge_xchg`` is never
+taken, because edge rows only run from 0 to 11. Neither changes a result.

@@ -131,7 +131,7 @@ $(call flow_stage_rules,$(1),12_eco,eco,11_detail_route,,extract)
 $(call flow_final_rules,$(1))
 $(call flow_check_rules,$(1))
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1) image-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1) image-$(1) image-routed-$(1)
 synth-$(1): $(FLOW_BUILD)/$(1)/1_synth.odb
 floorplan-$(1): $(FLOW_BUILD)/$(1)/4_pdn.odb
 place-$(1): $(FLOW_BUILD)/$(1)/7_detail_place.odb
@@ -140,7 +140,12 @@ groute-$(1): $(FLOW_BUILD)/$(1)/10_global_route.odb
 route-$(1): $(FLOW_BUILD)/$(1)/11_detail_route.odb
 final-$(1): $(FLOW_BUILD)/$(1)/results/6_final.gds
 image-$(1): $(FLOW_BUILD)/$(1)/7_detail_place.odb
-	QT_QPA_PLATFORM=offscreen $(call flow_orfs,$(1)) RUN_LOG_NAME_STEM=image RUN_SCRIPT=$(FLOW_SCRIPTS)/image.tcl run
+	QT_QPA_PLATFORM=offscreen $(call flow_orfs,$(1)) RUN_LOG_NAME_STEM=image RUN_SCRIPT=$(FLOW_SCRIPTS)/image.tcl \
+	  IMAGE_STAGE=7_detail_place IMAGE_NAME=placed run
+
+image-routed-$(1): $(FLOW_BUILD)/$(1)/results/6_final.gds
+	QT_QPA_PLATFORM=offscreen $(call flow_orfs,$(1)) RUN_LOG_NAME_STEM=image RUN_SCRIPT=$(FLOW_SCRIPTS)/image.tcl \
+	  IMAGE_STAGE=results/6_final IMAGE_NAME=routed run
 endef
 
 $(foreach level,bbv_sector bbv_top,$(eval $(call flow_level_rules,$(level))))

@@ -2,9 +2,10 @@ Runs
 ====
 
 Placed figures are at the slow corner (1.08 V, 125 C) with placement
-parasitics and ideal clocks, 5% derates and 225 ps setup uncertainty. Hold,
-overflow and DRC count need a clock tree and routing, which no run has
-reached yet. Area is the die.
+parasitics and ideal clocks, 5% derates and 225 ps setup uncertainty.
+Figures after the clock tree use propagated clocks; sign-off figures are the
+worst over func, shift and mbist, setup at the slow corner with maximum RC
+and hold at the fast corner with minimum RC. Area is the die.
 
 .. list-table::
    :header-rows: 1
@@ -75,3 +76,58 @@ reached yet. Area is the die.
      - not run
      - 2,008.80 x 2,282.28
      - ``2026-12-21-top-placement.rst``
+   * - sector, first route and sign-off
+     - flow before a65d0be
+     - ``bbv_sector``
+     - sign-off
+     - -0.108
+     - -0.108
+     - +0.004
+     - 0
+     - 0
+     - 1,495.68 x 476.28
+     - ``2026-12-21-sector-route.rst``
+   * - sector, repair margins
+     - a65d0be
+     - ``bbv_sector``
+     - sign-off
+     - +0.130
+     - 0.00
+     - +0.049
+     - 0
+     - 0
+     - 1,495.68 x 476.28
+     - ``2026-12-21-sector-route.rst``
+   * - sector, ECO stage (SIGNOFF PASS)
+     - 508ce88
+     - ``bbv_sector``
+     - sign-off
+     - +0.130
+     - 0.00
+     - +0.049
+     - 0
+     - 0
+     - 1,495.68 x 476.28
+     - ``2026-12-21-sector-route.rst``
+   * - top, stock balancing of the sector clocks
+     - flow before a65d0be
+     - ``bbv_top``
+     - clock tree, repair stopped
+     - -3.21
+     - -380.4
+     - not run
+     - not run
+     - not run
+     - 2,008.80 x 2,282.28
+     - ``2026-12-21-top-clock-tree.rst``
+   * - top, own sector clock taps, logger pipelined
+     - 0052fa6
+     - ``bbv_top``
+     - clock tree and repair
+     - -0.04
+     - -1.66
+     - +0.10
+     - not run
+     - not run
+     - 2,023.20 x 2,282.28
+     - ``2026-12-21-top-clock-tree.rst``

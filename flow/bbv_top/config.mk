@@ -53,9 +53,12 @@ export PLACE_DENSITY = 0.70
 
 # Global routing of the top's strip converges slowly: after 50 rip-up rounds
 # the router was still retrying, so it stops after 10 and the detailed router
-# takes what overflow is left
+# takes what overflow is left. The router's retries, each after dropping the
+# spacing rule of a few clock nets, never ended, so the top's clock nets are
+# routed with the default rule.
 export GLOBAL_ROUTE_ITERATIONS = 10
 export GLOBAL_ROUTE_ALLOW_CONGESTION = 1
+export GLOBAL_ROUTE_CLOCK_NDR = 0
 
 # The sector's abstract has no antenna data, so its pins get diodes at routing
 export HARDENED_BLOCKS = bbv_sector

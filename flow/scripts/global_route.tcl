@@ -60,6 +60,21 @@ if { [info exists ::env(GLOBAL_ROUTE_ALLOW_CONGESTION)] && $::env(GLOBAL_ROUTE_A
   lappend route_args -allow_congestion
 }
 
+# The tree's nets carry a double-spacing rule. Where a level's routing is
+# crowded the router drops the rule net by net and starts its rounds again,
+# which on the top never ended, so such a level routes its clock nets with
+# the default rule (GLOBAL_ROUTE_CLOCK_NDR = 0).
+if { [info exists ::env(GLOBAL_ROUTE_CLOCK_NDR)] && !$::env(GLOBAL_ROUTE_CLOCK_NDR) } {
+  set cleared 0
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] != "NULL" } {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "Clock nets routed with the default rule: $cleared"
+}
+
 pin_access
 global_route {*}$route_args -congestion_report_file $reports/10_congestion.rpt -verbose
 

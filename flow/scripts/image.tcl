@@ -1,4 +1,4 @@
-# Picture of the placed level, supply nets hidden so that the cells show
-read_db $::env(WORK_HOME)/7_detail_place.odb
-save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(WORK_HOME)/$::env(DESIGN_NAME).png
+# Picture of a level, supply nets hidden so that the cells and signal wires show
+read_db $::env(WORK_HOME)/$::env(IMAGE_STAGE).odb
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(WORK_HOME)/$::env(DESIGN_NAME)_$::env(IMAGE_NAME).png
