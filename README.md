@@ -9,85 +9,85 @@ prescaled veto word and a cluster summary. It has 18 SRAMs with March C-
 MBIST, 20 scan chains and a request/acknowledge register port on its own
 clock.
 
-![bbv_top after detailed placement](runs/bbv_top_placed.png)
+![bbv_sector routed](runs/bbv_sector_routed.png)
 
-Figures are from commit a80a5d0 (placement) and c633c65 (bench and
-mutants). Placed timing is at the slow corner with placement parasitics and
-ideal clocks, so it is an estimate until the clock tree and routing exist;
-the top's figures also rest on the placed sector's views.
+`bbv_sector` is signed off: `signoff run signoff/bbv_sector.toml` ends in
+SIGNOFF PASS at commit 508ce88 (run record `runs/2026-12-21-sector-route.rst`,
+figures in `runs/signoff.csv`). `bbv_top` is routed by the same flow; its figures below come from the flow's
+own reports until its sign-off run is recorded. The design as a whole is not
+signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | maps judged | one every 72 cycles | 72.0 cycles a map | bench `workload` |
 | latency, last link word to veto | at most 33 cycles | 30 cycles | bench, every run |
-| MBIST, all 18 instances | at most 6,000 cycles | 5,154 cycles | bench `mbist` |
-| size | about 82,000 cells, 18 SRAMs | 82,923 cells after synthesis (4 x 8,751 + 47,919), 18 SRAMs | `runs/2026-12-21-first-synthesis.rst` |
-| core clock, `bbv_sector` placed | 7.5 ns | WNS +0.12 ns, TNS 0 | `runs/2026-12-21-sector-placement.rst` |
-| core clock, `bbv_top` placed | 7.5 ns | WNS -0.12 ns, TNS -0.30 ns | `runs/2026-12-21-top-placement.rst` |
-| partition starting utilization | 54% | 54.0% (57.4% placed) | sector placement |
-| outline | about 1.5 times as tall as wide | 2,008.80 x 2,282.28 um, 1.14 | top placement |
-| channels between partitions | at most 40 um | 30 um | top placement |
-| scan chains | 4 a partition and 4 at the top, within 10% | 20 chains of 495 to 497 flops | flow check |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 75% | `signoff run --only mutants` |
-| setup and hold in all modes, both corners, extracted | no violation | not run | |
-| static IR drop | 3% (2% sector, 1% top) | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| coverage | 90% of lines and branches | not run | |
-
+| MBIST, all 18 instances | at most 6,000 cycles | 5,154 cycles, 18 of 18 pass | bench `mbist`; memory-test report |
+| size | about 82,000 cells, 18 SRAMs | 82,923 cells after synthesis (4 x 8,751 + 47,919), 18 SRAMs; 12,039 placed a sector | `runs/2026-12-21-first-synthesis.rst`, sector sign-off |
+| `bbv_sector` setup, all modes, slow corner, max RC | no violation | +0.130 ns (func, mbist); +26.3 ns (shift) | sector sign-off, 508ce88 |
+| `bbv_sector` hold, all modes, fast corner, min RC | no violation | +0.049 ns | sector sign-off, 508ce88 |
+| `bbv_sector` DRC, LVS, antennas, slew | clean | clean | sector sign-off, 508ce88 |
+| `bbv_sector` static IR drop | 2% (sector's share of 3%) | 0.17% | sector sign-off, 508ce88 |
+| `bbv_sector` clock | tree built, ports near the mean | latency 1.47 ns, skew 0.20 ns, port skew 0.04 ns | sector sign-off, 508ce88 |
+| `bbv_top` after the clock tree and repair, slow corner, placement parasitics | 7.5 ns | WNS -0.04 ns (paths from the free `scan_en` in the flow's view), hold +0.10 ns | `runs/2026-12-21-top-clock-tree.rst`, 0052fa6 |
+| `bbv_top` routing, sign-off, IR drop | clean, 1% | not yet run | |
+| flat timing across both levels | no violation | not yet run | |
+| partition starting utilization | 54% | 54.0% | sector floorplan |
+| outline | about 1.5 times as tall as wide | 2,023.20 x 2,282.28 um, 1.13 | top floorplan |
+| channels between partitions | at most 40 um | 30 um | top floorplan |
+| scan chains | 4 a partition and 4 at the top, within 10% | sector 394 to 395 (0.3%), shifted on the routed netlist; top's 20 chains not yet shifted on the routed netlist | `make scan-sim` |
+| coverage | 90% of lines and branches | top 99.3% lines, 99.1% branches; sector 99.5%, 99.0% | `signoff run --only coverage` |
+| mutants | 85% of 30, 70% of 20 in control | top 86.7%, 75%; sector 90%, 95% | `runs/2026-12-21-mutants.rst` |
 
 ## Status
 
-The design is not signed off. No level has been routed, and no whole
-`signoff run` has been made.
-
-Closed: the specification, interface and design review (`doc/`); the
-reference model and the generated cases; the RTL of both levels at full size
-with `CLUSTERS_PER_SECTOR` = 4; the self-checking bench (eleven runs, all
-passing, with the three figures above); mutants at both levels above their
-bars; constraints for func, shift and mbist at both levels, with `signoff run
---early` passing at both; both levels through detailed placement on designed
-floorplans within 5% of 7.5 ns; CI.
+Closed: specification, interface and design review (`doc/`); reference
+model and generated cases; the RTL of both levels at full size with
+`CLUSTERS_PER_SECTOR` = 4, frozen (`doc/spec.rst`, RTL freeze); the
+self-checking bench (eleven runs), coverage and mutants above their bars;
+constraints per mode and level; the flow from synthesis to GDS with an ECO
+stage, the hand-off views and `make signoff`; `bbv_sector` signed off.
 
 Open:
-- clock trees, routing, GDS, the partition hand-off views from a routed
-  sector, and the whole sign-off at both levels in all three modes;
-- the outline: the top is 1.14 times as tall as wide, not 1.5, because the
-  sectors came out 476 um tall at 54% starting utilization;
-- flat timing, the scan shift simulation, the four-state simulation, the
-  MBIST run on the routed netlist and the memory-test report;
-- coverage, and gate-level simulation;
-- four slew violations on `u_snap1`'s `A_BIST_ADDR` pins after placement;
-- the top's scan segments ahead of the sector chains are long wires, to be
-  shortened by stitching them near each sector's scan pins.
-
-The bench's eleven runs take 2.6 s of simulation together (sign-off's
-`rtl_simulation_s`); building the bench with Verilator takes most of the
-bench check's 80 s.
-
+- the top's routed database, its sign-off run, flat timing and the top's
+  gate-level runs;
+- the outline: the top is 1.13 times as tall as wide, not 1.5;
+- two findings that wait for an ECO after the freeze (`doc/spec.rst`).
 
 ## Using it
 
 Tools: the machine's `signoff` command (the project's sign-off: only its
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts
-(`$FLOW_HOME`), Yosys with its built-in slang front end, Verilator 5, Python
-3.11, and the IHP SG13G2 kit in `$PDK_ROOT`.
+(`$FLOW_HOME`), Yosys with its built-in slang front end, Verilator 5, Icarus
+Verilog, KLayout, Python 3.11, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 The test command, which CI runs through `.ci/run`, is
 
     make ci
 
 It compares the locked limits, runs the model's unit tests, checks that the
-committed cases are what the generator writes, runs `signoff run --only
-lock,design,bench,mutants` at both levels, takes `bbv_sector` through
-synthesis, floorplan, power grid, global placement, scan stitching and
-detailed placement with the flow checks, synthesizes the top on the sector's
-views and checks its floorplan, and runs `signoff run --early` on the placed
-sector and on the top's netlist. It takes about 20 minutes.
+committed cases are what the generator writes, and runs `signoff run --only
+lock,design,bench,coverage,mutants` at both levels (coverage since the RTL
+freeze). Beside that it takes `bbv_sector` through placement with the flow
+checks and `signoff run --early`, and on through routing to its final
+database and views, so that the top can be synthesized on them; then it
+checks the top's floorplan and runs `signoff run --early` on the top's
+netlist. It takes about 35 minutes on the CI machine's
+cores.
 
-Other targets: `make place` (both levels to detailed placement),
-`make image-bbv_sector`, `make cases` (rewrites `tests/cases/` from the
-model), `make signoff-bbv_sector` and `make signoff-bbv_top` (whole sign-off
-runs of one level).
+`make signoff` builds both levels from their sources to GDS (about three
+hours), runs the whole sign-off on each, then flat timing across both
+levels, the IR sum, the scan shift simulation, the four-state simulation,
+the MBIST run on the final netlists and the memory-test report. It runs
+outside CI.
+
+Other targets, per level (`bbv_sector`, `bbv_top`): `place-`, `cts-`,
+`route-`, `final-` (database, netlist, SPEF and GDS), `abstract-` (LEF and
+Liberty a corner, each corner in a session of its own), `handoff-` (all
+views and the constraints in `build/handoff/LEVEL/`), `signoff-` (a whole
+sign-off run, recorded); and `flat-timing`, `check-ir-split`, `scan-sim`,
+`four-state`, `mbist-gls`, `memory-report`, `gls-negative` (each gate-level
+check on a broken input), and `cases` (rewrites `tests/cases/` from the
+model).
 
 ## Where things are
 
@@ -96,7 +96,7 @@ runs of one level).
 | `doc/` | specification (`spec.rst`), pins and registers (`interface.rst`), design review (`design_review.rst`) |
 | `rtl/` | SystemVerilog, one module a file; `bbv_pkg.sv` sets `CLUSTERS_PER_SECTOR` |
 | `model/` | reference model and the generator of the bench cases |
-| `tb/`, `tests/cases/` | self-checking top-level bench, its SRAM models with fault injection, generated cases |
-| `flow/` | ORFS settings per level, constraints per mode and level, our own OpenROAD stages and checks |
-| `signoff/` | sign-off configurations and the specification's locked limits |
-| `runs/` | run table, run records, layout pictures and report excerpts |
+| `tb/`, `tests/cases/` | self-checking top-level bench, its SRAM models with fault injection, generated cases; `tb/gls/` gate-level scan, four-state and MBIST runs |
+| `flow/` | ORFS settings per level, constraints per mode and level, our own OpenROAD stages, checks and flat timing |
+| `signoff/` | sign-off configurations, the specification's locked limits, `pending` |
+| `runs/` | run table, run records, layout pictures, report excerpts, `signoff.csv` |
