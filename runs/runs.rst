@@ -131,3 +131,36 @@ and hold at the fast corner with minimum RC. Area is the die.
      - not run
      - 2,023.20 x 2,282.28
      - ``2026-12-21-top-clock-tree.rst``
+   * - top, global route, clock nets on the default rule
+     - c60b2da
+     - ``bbv_top``
+     - global route, overflow allowed
+     - -2.93
+     -
+     -
+     - 73,324
+     - not run
+     - 2,023.20 x 2,282.28
+     - ``2026-12-21-top-route.rst``
+   * - top, adjustments 0.3, 0.3, 0.1 (experiment)
+     - c60b2da, scratch script
+     - ``bbv_top``
+     - global route, overflow allowed
+     -
+     -
+     -
+     - 10,125
+     - not run
+     - 2,023.20 x 2,282.28
+     - ``2026-12-21-top-route.rst``
+   * - top, starting utilization 0.30 (experiment)
+     - c60b2da, make variable
+     - ``bbv_top``
+     - global route, overflow allowed
+     - -0.37 (after the tree)
+     - -20.8
+     - +0.10
+     - 10,614
+     - not run
+     - 2,193.60 x 2,282.28
+     - ``2026-12-21-top-route.rst``

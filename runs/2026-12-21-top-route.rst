@@ -1,0 +1,127 @@
+bbv_top global routing
+======================
+
+Runs: the top's stages from ``9_cts_repair`` on, 8 threads, on the routed
+sector's views, at commits 0052fa6 and c60b2da. The sector is signed off
+(``2026-12-21-sector-route.rst``); the top's placement is the one in
+``2026-12-21-top-clock-tree.rst``.
+
+The router's rounds that never ended
+------------------------------------
+
+With the stock 50 rip-up rounds, global routing was still at work after an
+hour. At round 49 it dropped the double-spacing rule of a few clock nets and
+started its rounds again::
+
+    [INFO GRT-0102] Start extra iteration 49/50
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: delaynet_2_clk
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: net20753
+    [INFO GRT-0102] Start extra iteration 1/50
+
+Stopping after ten rounds with the overflow allowed (commit 0052fa6) led to
+the same loop, ten rounds at a time, so the top's clock nets now route with
+the default rule (commit c60b2da, 53 nets). That run ended its rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - capacity
+     - demand
+     - usage
+     - overflow
+   * - Metal2
+     - 138,976
+     - 137,563
+     - 98.98%
+     - 30,467
+   * - Metal3
+     - 245,450
+     - 193,518
+     - 78.84%
+     - 5,560
+   * - Metal4
+     - 342,030
+     - 267,885
+     - 78.32%
+     - 31,401
+   * - Metal5
+     - 431,922
+     - 180,323
+     - 41.75%
+     - 4,272
+   * - TopMetal1
+     - 64,160
+     - 33,298
+     - 51.90%
+     - 1,624
+   * - total
+     - 1,222,538
+     - 812,587
+     - 66.47%
+     - 73,324
+
+With that overflow the slow-corner estimate fell to ``worst slack max
+-2.93``. The overflow is spread over the whole east strip and south band,
+and nets that found no room there crossed the sectors, whose abstracts block
+Metal1 to Metal5: a net from the east strip at y = 1,106 um to the south band
+at y = 138 um was routed straight over ``u_sector2``. This is no local hot
+spot. The top's 47,900 cells, most of them the pair tests that read all
+twelve clusters, sit in about 1.6 mm2 beside the stack, and with Metal2 and
+Metal3 held back for pin access (adjustments of 0.65 and 0.5) the strip has
+less wiring room than its logic needs.
+
+What was tried next
+-------------------
+
+Both runs below are experiments from this placement or floorplan, made with
+a scratch copy of ``global_route.tcl`` or a ``START_UTILIZATION`` given on
+make's command line; neither is in the committed flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - die (um)
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - TopMetal1
+     - total overflow
+   * - committed (0.65, 0.5, 0.15), start 0.38
+     - 2,023.20 x 2,282.28
+     - 30,467
+     - 5,560
+     - 31,401
+     - 4,272
+     - 1,624
+     - 73,324
+   * - adjustments 0.3, 0.3, 0.1, start 0.38
+     - 2,023.20 x 2,282.28
+     - 5,152
+     - 422
+     - 3,796
+     - 374
+     - 381
+     - 10,125
+   * - committed adjustments, start 0.30
+     - 2,193.60 x 2,282.28
+     - 4,845
+     - 340
+     - 4,767
+     - 116
+     - 546
+     - 10,614
+
+Either change takes the overflow down sevenfold, and what is left sits on
+the vertical layers, Metal2 and Metal4. The wider die placed with a setup
+slack of +0.03 ns and came out of the tree's repair at -0.37 ns (TNS
+-20.8 ns, hold +0.10 ns), against -0.04 ns at 0.38. A run with both changes
+together was started from the wider die's tree.
+
+The top was not routed in this round, so it has no GDS, no sign-off run and
+no flat timing yet. The next round takes both changes into the committed
+flow if their run leaves an overflow that the detailed router can clear,
+and otherwise spreads the matcher's cells further (placement density) or
+widens the strip again.

@@ -13,28 +13,32 @@ clock.
 
 `bbv_sector` is signed off: `signoff run signoff/bbv_sector.toml` ends in
 SIGNOFF PASS at commit 508ce88 (run record `runs/2026-12-21-sector-route.rst`,
-figures in `runs/signoff.csv`). `bbv_top` is routed by the same flow; its figures below come from the flow's
-own reports until its sign-off run is recorded. The design as a whole is not
-signed off.
+figures in `runs/signoff.csv`; the picture above is that layout). The top
+is placed and has its clock tree, but its global routing overflows, so it
+has no GDS and no sign-off run yet, and the design as a whole is not signed
+off. Top figures below come from the flow's own reports with placement or
+global-route parasitics, and rest on the routed sector's views.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | maps judged | one every 72 cycles | 72.0 cycles a map | bench `workload` |
 | latency, last link word to veto | at most 33 cycles | 30 cycles | bench, every run |
-| MBIST, all 18 instances | at most 6,000 cycles | 5,154 cycles, 18 of 18 pass | bench `mbist`; memory-test report |
+| MBIST, all 18 instances | at most 6,000 cycles | 5,154 cycles, 18 of 18 pass, also on the routed sector's and the top's clock-tree netlists | bench `mbist`; `runs/memory_test_report.rst` |
 | size | about 82,000 cells, 18 SRAMs | 82,923 cells after synthesis (4 x 8,751 + 47,919), 18 SRAMs; 12,039 placed a sector | `runs/2026-12-21-first-synthesis.rst`, sector sign-off |
 | `bbv_sector` setup, all modes, slow corner, max RC | no violation | +0.130 ns (func, mbist); +26.3 ns (shift) | sector sign-off, 508ce88 |
 | `bbv_sector` hold, all modes, fast corner, min RC | no violation | +0.049 ns | sector sign-off, 508ce88 |
 | `bbv_sector` DRC, LVS, antennas, slew | clean | clean | sector sign-off, 508ce88 |
 | `bbv_sector` static IR drop | 2% (sector's share of 3%) | 0.17% | sector sign-off, 508ce88 |
 | `bbv_sector` clock | tree built, ports near the mean | latency 1.47 ns, skew 0.20 ns, port skew 0.04 ns | sector sign-off, 508ce88 |
-| `bbv_top` after the clock tree and repair, slow corner, placement parasitics | 7.5 ns | WNS -0.04 ns (paths from the free `scan_en` in the flow's view), hold +0.10 ns | `runs/2026-12-21-top-clock-tree.rst`, 0052fa6 |
-| `bbv_top` routing, sign-off, IR drop | clean, 1% | not yet run | |
-| flat timing across both levels | no violation | not yet run | |
+| `bbv_top` after the clock tree and repair, slow corner, placement parasitics | 7.5 ns | WNS -0.04 ns, only on paths from `scan_en`, which the flow leaves free; hold +0.10 ns | `runs/2026-12-21-top-clock-tree.rst`, 0052fa6 |
+| `bbv_top` global route | no overflow | 73,324 overflows (10,125 and 10,614 in two experiments) | `runs/2026-12-21-top-route.rst`, c60b2da |
+| `bbv_top` detailed route, DRC, LVS, sign-off, IR drop | clean, 1% | not run: no routed top | |
+| flat timing across both levels, three modes | no violation | not run: no routed top | |
+| top clock at the sectors | sector registers at the top's mean | sectors 0, 1 and 2 within 0.04 ns of target, sector 3 0.26 ns late | top CTS log, 0052fa6 |
 | partition starting utilization | 54% | 54.0% | sector floorplan |
 | outline | about 1.5 times as tall as wide | 2,023.20 x 2,282.28 um, 1.13 | top floorplan |
 | channels between partitions | at most 40 um | 30 um | top floorplan |
-| scan chains | 4 a partition and 4 at the top, within 10% | sector 394 to 395 (0.3%), shifted on the routed netlist; top's 20 chains not yet shifted on the routed netlist | `make scan-sim` |
+| scan chains | 4 a partition and 4 at the top, within 10% | 20 chains of 502 to 504 flops (0.4%), shifted on the routed sector and the top's clock-tree netlist | `runs/2026-12-21-gate-level.rst` |
 | coverage | 90% of lines and branches | top 99.3% lines, 99.1% branches; sector 99.5%, 99.0% | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7%, 75%; sector 90%, 95% | `runs/2026-12-21-mutants.rst` |
 
@@ -43,15 +47,23 @@ signed off.
 Closed: specification, interface and design review (`doc/`); reference
 model and generated cases; the RTL of both levels at full size with
 `CLUSTERS_PER_SECTOR` = 4, frozen (`doc/spec.rst`, RTL freeze); the
-self-checking bench (eleven runs), coverage and mutants above their bars;
-constraints per mode and level; the flow from synthesis to GDS with an ECO
-stage, the hand-off views and `make signoff`; `bbv_sector` signed off.
+self-checking bench (eleven runs) with coverage and mutants above their bars;
+constraints per mode and level; the flow from synthesis through an ECO stage
+to GDS, the hand-off views and `make signoff`; `bbv_sector` signed off; the
+scan shift, four-state and MBIST runs with the memory-test report, on the
+routed sector and the top's clock-tree netlist.
 
-Open:
-- the top's routed database, its sign-off run, flat timing and the top's
-  gate-level runs;
-- the outline: the top is 1.13 times as tall as wide, not 1.5;
-- two findings that wait for an ECO after the freeze (`doc/spec.rst`).
+Open (each with its figure in `signoff/pending`):
+- the top's global routing overflows; experiments point at wider routing
+  room in the east strip (`runs/2026-12-21-top-route.rst`), after which the
+  top's detailed routing, GDS with the four sectors, sign-off, flat timing,
+  the IR sum and the gate-level runs on the routed top follow;
+- the outline: the top is 1.13 times as tall as wide, not about 1.5; at
+  the sectors' 54% starting utilization the top would be 1,833.6 x
+  2,282.28 um (1.24), and the routing already asks for a wider strip;
+- two findings that wait for an ECO after the freeze (`doc/spec.rst`);
+- sector 3's clock pin is 0.26 ns later than its target, because no tap of
+  the top's tree near it has the arrival it needs.
 
 ## Using it
 
