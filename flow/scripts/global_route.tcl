@@ -5,6 +5,14 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/routing.tcl
 source [file dirname [info script]]/rows.tcl
 set_propagated_clock [all_clocks]
+
+# A level may hold back less of each layer for global routing than the
+# earlier stages assume (GLOBAL_ROUTE_ADJUSTMENTS, layer and share pairs)
+if { [info exists ::env(GLOBAL_ROUTE_ADJUSTMENTS)] } {
+  foreach {layers share} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $share
+  }
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Diodes at the hardened blocks
