@@ -98,7 +98,9 @@ detailed_placement
 global_route -end_incremental {*}[lrange $route_args 2 end] -congestion_report_file $reports/10_congestion_repair.rpt
 
 # Antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# On a level that allows overflow, the repair's own rerouting must too, or it
+# stops with GRT-0232
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 {*}[lrange $route_args 2 end]
 check_placement -verbose
 check_antennas -report_file $reports/10_antennas.rpt
 
