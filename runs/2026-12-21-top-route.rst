@@ -2,7 +2,7 @@ bbv_top global routing
 ======================
 
 Runs: the top's stages from ``9_cts_repair`` on, 8 threads, on the routed
-sector's views, at commits 0052fa6 and c60b2da. The sector is signed off
+sector's views, at commits 0052fa6 and c60b2da, then e4949fe and 797c3c1. The sector is signed off
 (``2026-12-21-sector-route.rst``); the top's placement is the one in
 ``2026-12-21-top-clock-tree.rst``.
 
@@ -74,9 +74,9 @@ less wiring room than its logic needs.
 What was tried next
 -------------------
 
-Both runs below are experiments from this placement or floorplan, made with
+The runs below are experiments from this placement or floorplan, made with
 a scratch copy of ``global_route.tcl`` or a ``START_UTILIZATION`` given on
-make's command line; neither is in the committed flow.
+make's command line; the last one's settings went into the flow afterwards.
 
 .. list-table::
    :header-rows: 1
@@ -114,14 +114,37 @@ make's command line; neither is in the committed flow.
      - 546
      - 10,614
 
-Either change takes the overflow down sevenfold, and what is left sits on
-the vertical layers, Metal2 and Metal4. The wider die placed with a setup
-slack of +0.03 ns and came out of the tree's repair at -0.37 ns (TNS
--20.8 ns, hold +0.10 ns), against -0.04 ns at 0.38. A run with both changes
-together was started from the wider die's tree.
+   * - both: adjustments 0.3, 0.3, 0.1, start 0.30
+     - 2,193.60 x 2,282.28
+     - 0
+     - 0
+     - 0
+     - 2
+     - 0
+     - 2
 
-The top was not routed in this round, so it has no GDS, no sign-off run and
-no flat timing yet. The next round takes both changes into the committed
-flow if their run leaves an overflow that the detailed router can clear,
-and otherwise spreads the matcher's cells further (placement density) or
-widens the strip again.
+Either change alone takes the overflow down sevenfold, and what is left
+sits on the vertical layers, Metal2 and Metal4; together they leave 2::
+
+    Metal2          353188        161131           45.62%             0 /  0 /  0
+    Metal4          456337        165521           36.27%             0 /  0 /  0
+    Total          1875912        574586           30.63%             1 /  0 /  2
+
+The wider die placed with a setup slack of +0.03 ns and came out of the
+tree's repair at -0.37 ns (TNS -20.8 ns, hold +0.10 ns); at global route,
+before its repair, the estimate read -0.49 ns. Commit e4949fe takes both
+changes into the committed flow: the top starts at 0.30, and its global
+route alone holds back less of each layer, since the earlier stages' routing
+estimates keep the sector's figures.
+
+In that run the antenna repair then stopped on the 2 overflows::
+
+    [INFO GRT-0015] Inserted 120 diodes.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Fix (commit 797c3c1): the repair's own rerouting allows the overflow that
+the level allows. The top's stages from global route on were started again
+on this placement; see ``runs.rst`` for how far they got.
+
+The wider strip moves the outline further from the specification's: the
+top is now 1.04 times as tall as wide.

@@ -164,3 +164,14 @@ and hold at the fast corner with minimum RC. Area is the die.
      - not run
      - 2,193.60 x 2,282.28
      - ``2026-12-21-top-route.rst``
+   * - top, start 0.30 and adjustments 0.3, 0.3, 0.1
+     - c60b2da, scratch script; in the flow from e4949fe
+     - ``bbv_top``
+     - global route; antenna repair stopped (GRT-0232)
+     - -0.49 (before repair)
+     -
+     - -0.03 (before repair)
+     - 2
+     - not run
+     - 2,193.60 x 2,282.28
+     - ``2026-12-21-top-route.rst``

@@ -1,5 +1,5 @@
 # Written by flow/scripts/power_sources.tcl from the routed top
 # Supply feed points at the die's east and west edges, one at each end of every TopMetal2 strap
 [power]
-sources.VDD = [["TopMetal2", 6.05, 1754.00], ["TopMetal2", 7.30, 1258.00], ["TopMetal2", 7.30, 2253.98], ["TopMetal2", 2015.90, 2253.98], ["TopMetal2", 7.30, 2178.38], ["TopMetal2", 2015.90, 2178.38], ["TopMetal2", 7.30, 2102.78], ["TopMetal2", 2015.90, 2102.78], ["TopMetal2", 7.30, 2027.18], ["TopMetal2", 2015.90, 2027.18], ["TopMetal2", 7.30, 1951.58], ["TopMetal2", 2015.90, 1951.58], ["TopMetal2", 7.30, 1875.98], ["TopMetal2", 2015.90, 1875.98], ["TopMetal2", 7.30, 1800.38], ["TopMetal2", 2015.90, 1800.38], ["TopMetal2", 7.30, 1724.78], ["TopMetal2", 2015.90, 1724.78], ["TopMetal2", 7.30, 1649.18], ["TopMetal2", 2015.90, 1649.18], ["TopMetal2", 7.30, 1573.58], ["TopMetal2", 2015.90, 1573.58], ["TopMetal2", 7.30, 1497.98], ["TopMetal2", 2015.90, 1497.98], ["TopMetal2", 7.30, 1422.38], ["TopMetal2", 2015.90, 1422.38], ["TopMetal2", 7.30, 1346.78], ["TopMetal2", 2015.90, 1346.78], ["TopMetal2", 7.30, 1271.18], ["TopMetal2", 2015.90, 1271.18], ["TopMetal2", 7.30, 1195.58], ["TopMetal2", 2015.90, 1195.58], ["TopMetal2", 7.30, 1119.98], ["TopMetal2", 2015.90, 1119.98], ["TopMetal2", 7.30, 1044.38], ["TopMetal2", 2015.90, 1044.38], ["TopMetal2", 7.30, 968.78], ["TopMetal2", 2015.90, 968.78], ["TopMetal2", 7.30, 893.18], ["TopMetal2", 2015.90, 893.18], ["TopMetal2", 7.30, 817.58], ["TopMetal2", 2015.90, 817.58], ["TopMetal2", 7.30, 741.98], ["TopMetal2", 2015.90, 741.98], ["TopMetal2", 7.30, 666.38], ["TopMetal2", 2015.90, 666.38], ["TopMetal2", 7.30, 590.78], ["TopMetal2", 2015.90, 590.78], ["TopMetal2", 7.30, 515.18], ["TopMetal2", 2015.90, 515.18], ["TopMetal2", 7.30, 439.58], ["TopMetal2", 2015.90, 439.58], ["TopMetal2", 7.30, 363.98], ["TopMetal2", 2015.90, 363.98], ["TopMetal2", 7.30, 288.38], ["TopMetal2", 2015.90, 288.38], ["TopMetal2", 7.30, 212.78], ["TopMetal2", 2015.90, 212.78], ["TopMetal2", 7.30, 137.18], ["TopMetal2", 2015.90, 137.18], ["TopMetal2", 7.30, 61.58], ["TopMetal2", 2015.90, 61.58]]
-sources.VSS = [["TopMetal2", 19.80, 2266.00], ["TopMetal2", 19.80, 754.00], ["TopMetal2", 7.30, 1250.00], ["TopMetal2", 7.30, 2216.18], ["TopMetal2", 2015.90, 2216.18], ["TopMetal2", 7.30, 2140.58], ["TopMetal2", 2015.90, 2140.58], ["TopMetal2", 7.30, 2064.98], ["TopMetal2", 2015.90, 2064.98], ["TopMetal2", 7.30, 1989.38], ["TopMetal2", 2015.90, 1989.38], ["TopMetal2", 7.30, 1913.78], ["TopMetal2", 2015.90, 1913.78], ["TopMetal2", 7.30, 1838.18], ["TopMetal2", 2015.90, 1838.18], ["TopMetal2", 7.30, 1762.58], ["TopMetal2", 2015.90, 1762.58], ["TopMetal2", 7.30, 1686.98], ["TopMetal2", 2015.90, 1686.98], ["TopMetal2", 7.30, 1611.38], ["TopMetal2", 2015.90, 1611.38], ["TopMetal2", 7.30, 1535.78], ["TopMetal2", 2015.90, 1535.78], ["TopMetal2", 7.30, 1460.18], ["TopMetal2", 2015.90, 1460.18], ["TopMetal2", 7.30, 1384.58], ["TopMetal2", 2015.90, 1384.58], ["TopMetal2", 7.30, 1308.98], ["TopMetal2", 2015.90, 1308.98], ["TopMetal2", 7.30, 1233.38], ["TopMetal2", 2015.90, 1233.38], ["TopMetal2", 7.30, 1157.78], ["TopMetal2", 2015.90, 1157.78], ["TopMetal2", 7.30, 1082.18], ["TopMetal2", 2015.90, 1082.18], ["TopMetal2", 7.30, 1006.58], ["TopMetal2", 2015.90, 1006.58], ["TopMetal2", 7.30, 930.98], ["TopMetal2", 2015.90, 930.98], ["TopMetal2", 7.30, 855.38], ["TopMetal2", 2015.90, 855.38], ["TopMetal2", 7.30, 779.78], ["TopMetal2", 2015.90, 779.78], ["TopMetal2", 7.30, 704.18], ["TopMetal2", 2015.90, 704.18], ["TopMetal2", 7.30, 628.58], ["TopMetal2", 2015.90, 628.58], ["TopMetal2", 7.30, 552.98], ["TopMetal2", 2015.90, 552.98], ["TopMetal2", 7.30, 477.38], ["TopMetal2", 2015.90, 477.38], ["TopMetal2", 7.30, 401.78], ["TopMetal2", 2015.90, 401.78], ["TopMetal2", 7.30, 326.18], ["TopMetal2", 2015.90, 326.18], ["TopMetal2", 7.30, 250.58], ["TopMetal2", 2015.90, 250.58], ["TopMetal2", 7.30, 174.98], ["TopMetal2", 2015.90, 174.98], ["TopMetal2", 7.30, 99.38], ["TopMetal2", 2015.90, 99.38], ["TopMetal2", 7.30, 23.78], ["TopMetal2", 2015.90, 23.78]]
+sources.VDD = [["TopMetal2", 6.05, 1754.00], ["TopMetal2", 7.30, 1258.00], ["TopMetal2", 7.30, 2253.98], ["TopMetal2", 2186.30, 2253.98], ["TopMetal2", 7.30, 2178.38], ["TopMetal2", 2186.30, 2178.38], ["TopMetal2", 7.30, 2102.78], ["TopMetal2", 2186.30, 2102.78], ["TopMetal2", 7.30, 2027.18], ["TopMetal2", 2186.30, 2027.18], ["TopMetal2", 7.30, 1951.58], ["TopMetal2", 2186.30, 1951.58], ["TopMetal2", 7.30, 1875.98], ["TopMetal2", 2186.30, 1875.98], ["TopMetal2", 7.30, 1800.38], ["TopMetal2", 2186.30, 1800.38], ["TopMetal2", 7.30, 1724.78], ["TopMetal2", 2186.30, 1724.78], ["TopMetal2", 7.30, 1649.18], ["TopMetal2", 2186.30, 1649.18], ["TopMetal2", 7.30, 1573.58], ["TopMetal2", 2186.30, 1573.58], ["TopMetal2", 7.30, 1497.98], ["TopMetal2", 2186.30, 1497.98], ["TopMetal2", 7.30, 1422.38], ["TopMetal2", 2186.30, 1422.38], ["TopMetal2", 7.30, 1346.78], ["TopMetal2", 2186.30, 1346.78], ["TopMetal2", 7.30, 1271.18], ["TopMetal2", 2186.30, 1271.18], ["TopMetal2", 7.30, 1195.58], ["TopMetal2", 2186.30, 1195.58], ["TopMetal2", 7.30, 1119.98], ["TopMetal2", 2186.30, 1119.98], ["TopMetal2", 7.30, 1044.38], ["TopMetal2", 2186.30, 1044.38], ["TopMetal2", 7.30, 968.78], ["TopMetal2", 2186.30, 968.78], ["TopMetal2", 7.30, 893.18], ["TopMetal2", 2186.30, 893.18], ["TopMetal2", 7.30, 817.58], ["TopMetal2", 2186.30, 817.58], ["TopMetal2", 7.30, 741.98], ["TopMetal2", 2186.30, 741.98], ["TopMetal2", 7.30, 666.38], ["TopMetal2", 2186.30, 666.38], ["TopMetal2", 7.30, 590.78], ["TopMetal2", 2186.30, 590.78], ["TopMetal2", 7.30, 515.18], ["TopMetal2", 2186.30, 515.18], ["TopMetal2", 7.30, 439.58], ["TopMetal2", 2186.30, 439.58], ["TopMetal2", 7.30, 363.98], ["TopMetal2", 2186.30, 363.98], ["TopMetal2", 7.30, 288.38], ["TopMetal2", 2186.30, 288.38], ["TopMetal2", 7.30, 212.78], ["TopMetal2", 2186.30, 212.78], ["TopMetal2", 7.30, 137.18], ["TopMetal2", 2186.30, 137.18], ["TopMetal2", 7.30, 61.58], ["TopMetal2", 2186.30, 61.58]]
+sources.VSS = [["TopMetal2", 19.80, 2266.00], ["TopMetal2", 19.80, 754.00], ["TopMetal2", 7.30, 1250.00], ["TopMetal2", 7.30, 2216.18], ["TopMetal2", 2186.30, 2216.18], ["TopMetal2", 7.30, 2140.58], ["TopMetal2", 2186.30, 2140.58], ["TopMetal2", 7.30, 2064.98], ["TopMetal2", 2186.30, 2064.98], ["TopMetal2", 7.30, 1989.38], ["TopMetal2", 2186.30, 1989.38], ["TopMetal2", 7.30, 1913.78], ["TopMetal2", 2186.30, 1913.78], ["TopMetal2", 7.30, 1838.18], ["TopMetal2", 2186.30, 1838.18], ["TopMetal2", 7.30, 1762.58], ["TopMetal2", 2186.30, 1762.58], ["TopMetal2", 7.30, 1686.98], ["TopMetal2", 2186.30, 1686.98], ["TopMetal2", 7.30, 1611.38], ["TopMetal2", 2186.30, 1611.38], ["TopMetal2", 7.30, 1535.78], ["TopMetal2", 2186.30, 1535.78], ["TopMetal2", 7.30, 1460.18], ["TopMetal2", 2186.30, 1460.18], ["TopMetal2", 7.30, 1384.58], ["TopMetal2", 2186.30, 1384.58], ["TopMetal2", 7.30, 1308.98], ["TopMetal2", 2186.30, 1308.98], ["TopMetal2", 7.30, 1233.38], ["TopMetal2", 2186.30, 1233.38], ["TopMetal2", 7.30, 1157.78], ["TopMetal2", 2186.30, 1157.78], ["TopMetal2", 7.30, 1082.18], ["TopMetal2", 2186.30, 1082.18], ["TopMetal2", 7.30, 1006.58], ["TopMetal2", 2186.30, 1006.58], ["TopMetal2", 7.30, 930.98], ["TopMetal2", 2186.30, 930.98], ["TopMetal2", 7.30, 855.38], ["TopMetal2", 2186.30, 855.38], ["TopMetal2", 7.30, 779.78], ["TopMetal2", 2186.30, 779.78], ["TopMetal2", 7.30, 704.18], ["TopMetal2", 2186.30, 704.18], ["TopMetal2", 7.30, 628.58], ["TopMetal2", 2186.30, 628.58], ["TopMetal2", 7.30, 552.98], ["TopMetal2", 2186.30, 552.98], ["TopMetal2", 7.30, 477.38], ["TopMetal2", 2186.30, 477.38], ["TopMetal2", 7.30, 401.78], ["TopMetal2", 2186.30, 401.78], ["TopMetal2", 7.30, 326.18], ["TopMetal2", 2186.30, 326.18], ["TopMetal2", 7.30, 250.58], ["TopMetal2", 2186.30, 250.58], ["TopMetal2", 7.30, 174.98], ["TopMetal2", 2186.30, 174.98], ["TopMetal2", 7.30, 99.38], ["TopMetal2", 2186.30, 99.38], ["TopMetal2", 7.30, 23.78], ["TopMetal2", 2186.30, 23.78]]
