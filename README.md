@@ -14,10 +14,11 @@ clock.
 `bbv_sector` is signed off: `signoff run signoff/bbv_sector.toml` ends in
 SIGNOFF PASS at commit 508ce88 (run record `runs/2026-12-21-sector-route.rst`,
 figures in `runs/signoff.csv`; the picture above is that layout). The top
-is placed and has its clock tree, but its global routing overflows, so it
-has no GDS and no sign-off run yet, and the design as a whole is not signed
-off. Top figures below come from the flow's own reports with placement or
-global-route parasitics, and rest on the routed sector's views.
+routes globally with the committed flow and was in detailed routing when
+these figures were written; it has no GDS and no sign-off run yet, and the
+design as a whole is not signed off. Top figures below come from the flow's
+own reports with placement or global-route parasitics, and rest on the
+routed sector's views.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,13 +31,13 @@ global-route parasitics, and rest on the routed sector's views.
 | `bbv_sector` DRC, LVS, antennas, slew | clean | clean | sector sign-off, 508ce88 |
 | `bbv_sector` static IR drop | 2% (sector's share of 3%) | 0.17% | sector sign-off, 508ce88 |
 | `bbv_sector` clock | tree built, ports near the mean | latency 1.47 ns, skew 0.20 ns, port skew 0.04 ns | sector sign-off, 508ce88 |
-| `bbv_top` after the clock tree and repair, slow corner, placement parasitics | 7.5 ns | WNS -0.04 ns, only on paths from `scan_en`, which the flow leaves free; hold +0.10 ns | `runs/2026-12-21-top-clock-tree.rst`, 0052fa6 |
-| `bbv_top` global route | no overflow | 73,324 overflows (10,125 and 10,614 in two experiments) | `runs/2026-12-21-top-route.rst`, c60b2da |
-| `bbv_top` detailed route, DRC, LVS, sign-off, IR drop | clean, 1% | not run: no routed top | |
+| `bbv_top` after global route and repair, slow corner, global-route parasitics | 7.5 ns | WNS +0.09 ns, TNS 0; hold +0.03 ns | `runs/2026-12-21-top-route.rst`, 797c3c1 |
+| `bbv_top` global route | no overflow | 2 overflows (73,324 at the first floorplan) | `runs/2026-12-21-top-route.rst`, 797c3c1 |
+| `bbv_top` detailed route, DRC, LVS, sign-off, IR drop | clean, 1% | not run yet | |
 | flat timing across both levels, three modes | no violation | not run: no routed top | |
-| top clock at the sectors | sector registers at the top's mean | sectors 0, 1 and 2 within 0.04 ns of target, sector 3 0.26 ns late | top CTS log, 0052fa6 |
+| top clock at the sectors | sector registers at the top's mean | sectors 0, 1 and 2 within 0.04 ns of target, sector 3 0.26 ns late (first floorplan) | top CTS log, 0052fa6 |
 | partition starting utilization | 54% | 54.0% | sector floorplan |
-| outline | about 1.5 times as tall as wide | 2,023.20 x 2,282.28 um, 1.13 | top floorplan |
+| outline | about 1.5 times as tall as wide | 2,193.60 x 2,282.28 um, 1.04 | top floorplan, e4949fe |
 | channels between partitions | at most 40 um | 30 um | top floorplan |
 | scan chains | 4 a partition and 4 at the top, within 10% | 20 chains of 502 to 504 flops (0.4%), shifted on the routed sector and the top's clock-tree netlist | `runs/2026-12-21-gate-level.rst` |
 | coverage | 90% of lines and branches | top 99.3% lines, 99.1% branches; sector 99.5%, 99.0% | `signoff run --only coverage` |
@@ -54,16 +55,17 @@ scan shift, four-state and MBIST runs with the memory-test report, on the
 routed sector and the top's clock-tree netlist.
 
 Open (each with its figure in `signoff/pending`):
-- the top's global routing overflows; experiments point at wider routing
-  room in the east strip (`runs/2026-12-21-top-route.rst`), after which the
-  top's detailed routing, GDS with the four sectors, sign-off, flat timing,
-  the IR sum and the gate-level runs on the routed top follow;
-- the outline: the top is 1.13 times as tall as wide, not about 1.5; at
-  the sectors' 54% starting utilization the top would be 1,833.6 x
-  2,282.28 um (1.24), and the routing already asks for a wider strip;
+- the top's detailed routing, its GDS with the four sectors, its sign-off
+  run, flat timing, the IR sum and the gate-level runs on the routed top;
+  the top routes globally with 2 overflows after its strip was widened
+  (`runs/2026-12-21-top-route.rst`);
+- the outline: the top is 1.04 times as tall as wide, not about 1.5. At the
+  sectors' 54% starting utilization the top would be 1,833.6 x 2,282.28 um
+  (1.24), but its pair tests need a wider strip to route;
 - two findings that wait for an ECO after the freeze (`doc/spec.rst`);
-- sector 3's clock pin is 0.26 ns later than its target, because no tap of
-  the top's tree near it has the arrival it needs.
+- sector 3's clock pin was 0.26 ns later than its target on the first
+  floorplan, because no tap of the top's tree near it had the arrival it
+  needed.
 
 ## Using it
 
