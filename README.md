@@ -35,7 +35,7 @@ routed sector's views.
 | `bbv_top` global route | no overflow | 2 overflows (73,324 at the first floorplan) | `runs/2026-12-21-top-route.rst`, 797c3c1 |
 | `bbv_top` detailed route, DRC, LVS, sign-off, IR drop | clean, 1% | not run yet | |
 | flat timing across both levels, three modes | no violation | not run: no routed top | |
-| top clock at the sectors | sector registers at the top's mean | sectors 0, 1 and 2 within 0.04 ns of target, sector 3 0.26 ns late (first floorplan) | top CTS log, 0052fa6 |
+| top clock at the sectors | sector registers at the top's mean | each sector's clock pin within 0.06 ns of its target (0.98 ns, from a register mean of 2.41 ns) | top CTS log, e4949fe |
 | partition starting utilization | 54% | 54.0% | sector floorplan |
 | outline | about 1.5 times as tall as wide | 2,193.60 x 2,282.28 um, 1.04 | top floorplan, e4949fe |
 | channels between partitions | at most 40 um | 30 um | top floorplan |
@@ -62,10 +62,7 @@ Open (each with its figure in `signoff/pending`):
 - the outline: the top is 1.04 times as tall as wide, not about 1.5. At the
   sectors' 54% starting utilization the top would be 1,833.6 x 2,282.28 um
   (1.24), but its pair tests need a wider strip to route;
-- two findings that wait for an ECO after the freeze (`doc/spec.rst`);
-- sector 3's clock pin was 0.26 ns later than its target on the first
-  floorplan, because no tap of the top's tree near it had the arrival it
-  needed.
+- two findings that wait for an ECO after the freeze (`doc/spec.rst`).
 
 ## Using it
 
