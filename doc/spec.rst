@@ -363,13 +363,20 @@ scan replacement over the core less the macros and their halos::
 
 rounded up to whole rows, 468.72 um, so the sector die is 1,495.68 x 476.28
 um. The sector is shorter than the plan's 660 um because it has about 8,800
-cells rather than 16,000. The top die is 2,008.80 x 2,282.28 um: the stack is
+cells rather than 16,000. The top die is 2,193.60 x 2,282.28 um: the stack is
 4 x 476.28 um of sectors with five 30 um channels, the south band holds the
-snapshot SRAMs, and the east strip is 483 um wide for the matcher's 36,500
-logic cells. Its height is only 1.14 times its width, against the 1.5 that
-the requirements ask for, because the sectors came out short; a taller die
-would be mostly empty. This stays open until the outline is fixed at RTL
-freeze.
+snapshot SRAMs, and the east strip is 668 um wide for the top's 47,900
+cells. The top's width comes from its own starting utilization, 0.30, the
+same formula over the core less the sectors, the SRAMs and their halos. At
+0.38 the strip was 497 um wide and global routing ended with 73,324
+overflows, because the pair tests read all twelve clusters and need wiring
+room more than cell room (``runs/2026-12-21-top-route.rst``). At the
+sectors' 54% the top would be 1,833.6 um wide.
+
+The top is therefore only 1.04 times as tall as it is wide, against the
+1.5 that the requirements ask for. A taller die would leave most of the
+stack's height empty, and the strip beside it must stay wide to route, so
+the outline stays open.
 
 The sector's Metal5 straps run only over the SRAMs, where they cross the
 macros' Metal4 supply columns. Over the logic they would run parallel to the
