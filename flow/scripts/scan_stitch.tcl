@@ -12,10 +12,18 @@ foreach inst [$block getInsts] {
 }
 puts "Scan flops: [llength $flops]"
 
-# First stages of the two-flop synchronizers (register meta of sync_2ff). A
-# chain must not end on one, or scan_out would sample a metastable node.
+# Flops that must not end a chain. The first stage of a two-flop synchronizer
+# (register meta of sync_2ff) would have scan_out sample a metastable node.
+# A flop on another clock than the clk port's, the register port's behind its
+# clock mux, would hand that clock's data to a scan_out that the functional
+# constraints time against clk, a crossing with no synchronizer.
 proc is_sync_first_stage { inst } {
   return [regexp {\.meta(\\?\[[0-9]+\\?\])?\$} [$inst getName]]
+}
+
+proc ends_no_chain { inst } {
+  set core_clock [[[ord::get_db_block] findBTerm clk] getNet]
+  return [expr { [is_sync_first_stage $inst] || [[$inst findITerm CLK] getNet] != $core_clock }]
 }
 
 proc inst_x { inst } {
@@ -72,9 +80,9 @@ proc net_of_output { inst } {
 
 # Chain the flops from source_net; returns the net at the chain's end
 proc stitch { source_net order } {
-  if { [is_sync_first_stage [lindex $order end]] } {
+  if { [ends_no_chain [lindex $order end]] } {
     set index [expr { [llength $order] - 1 }]
-    while { $index > 0 && [is_sync_first_stage [lindex $order $index]] } {
+    while { $index > 0 && [ends_no_chain [lindex $order $index]] } {
       incr index -1
     }
     set keep [lindex $order $index]
