@@ -148,3 +148,20 @@ on this placement; see ``runs.rst`` for how far they got.
 
 The wider strip moves the outline further from the specification's: the
 top is now 1.04 times as tall as wide.
+
+Checks on the globally routed top
+---------------------------------
+
+Sign-off's checks that need no routing were run on the globally routed
+top (``10_global_route.odb`` through a scratch copy of the configuration):
+design, placement, size, structure, grid and macros passed, and crossings
+failed once::
+
+    fail qualified/u_reg_port.hold_write: scan_out[16] takes u_reg_port.hold_wdata with no select, enable or clock gate that follows from a listed synchroniser out of reg_clk
+
+Chain 16 ended on a register-port flop behind the clock mux, whose reg_clk
+data then reached a ``scan_out`` that the functional constraints time
+against ``clk``. Fix (commit 3fe0e0b): a chain ends only on a flop of the
+``clk`` port's clock that is not a synchronizer's first stage. Restitched
+on the same placement, chain 16 ends on ``u_core_reset.u_sync.q``. The top's
+run in progress was placed before the fix, so it still has the old chain.
