@@ -97,6 +97,8 @@ $(call flow_results,$(1))/6_final.gds: $(call flow_results,$(1))/6_final.sum
 	cp $(FLOW_ROOT)/flow/constraints/$(1).sdc $(wildcard $(FLOW_ROOT)/flow/constraints/$(1).*.sdc) \
 	  $(call flow_results,$(1))/
 	mv $$@.new $$@
+
+$(addprefix $(call flow_results,$(1))/6_final.,odb v spef): $(call flow_results,$(1))/6_final.gds ;
 endef
 
 # Checks read a database and write no output of their own. The early check
