@@ -165,3 +165,21 @@ against ``clk``. Fix (commit 3fe0e0b): a chain ends only on a flop of the
 ``clk`` port's clock that is not a synchronizer's first stage. Restitched
 on the same placement, chain 16 ends on ``u_core_reset.u_sync.q``. The top's
 run in progress was placed before the fix, so it still has the old chain.
+
+Detailed routing, stopped
+-------------------------
+
+Detailed routing of the wider top (``11_detail_route``, 12 threads) was
+stopped after three of its rounds, since it could not end before this
+round of work did::
+
+    [INFO DRT-0199]   Number of violations = 41012.
+    [INFO DRT-0199]   Number of violations = 25047.
+    [INFO DRT-0199]   Number of violations = 25168.
+
+The sector fell from about 2,000 markers to none in 20 rounds; the top, at
+25,000 after three and no longer falling, would need far longer, and more
+room on Metal2 and Metal4 may be what it lacks. The top therefore has no
+GDS, no extraction, no sign-off run and no flat timing yet. It also still
+has the chain that ends on a register-port flop, since it was stitched
+before commit 3fe0e0b.

@@ -175,3 +175,14 @@ and hold at the fast corner with minimum RC. Area is the die.
      - not run
      - 2,193.60 x 2,282.28
      - ``2026-12-21-top-route.rst``
+   * - top, wider strip, detailed route stopped
+     - 797c3c1 (placement from the same settings)
+     - ``bbv_top``
+     - detailed route, round 3 of 64, stopped
+     - +0.09 (global route)
+     - 0.00
+     - +0.03 (global route)
+     - 2
+     - 25,168 router markers
+     - 2,193.60 x 2,282.28
+     - ``2026-12-21-top-route.rst``

@@ -14,9 +14,9 @@ clock.
 `bbv_sector` is signed off: `signoff run signoff/bbv_sector.toml` ends in
 SIGNOFF PASS at commit 508ce88 (run record `runs/2026-12-21-sector-route.rst`,
 figures in `runs/signoff.csv`; the picture above is that layout). The top
-routes globally with the committed flow and was in detailed routing when
-these figures were written; it has no GDS and no sign-off run yet, and the
-design as a whole is not signed off. Top figures below come from the flow's
+routes globally with the committed flow, but its detailed routing was
+stopped after three rounds with 25,168 markers; it has no GDS and no
+sign-off run yet, and the design as a whole is not signed off. Top figures below come from the flow's
 own reports with placement or global-route parasitics, and rest on the
 routed sector's views.
 
@@ -33,7 +33,7 @@ routed sector's views.
 | `bbv_sector` clock | tree built, ports near the mean | latency 1.47 ns, skew 0.20 ns, port skew 0.04 ns | sector sign-off, 508ce88 |
 | `bbv_top` after global route and repair, slow corner, global-route parasitics | 7.5 ns | WNS +0.09 ns, TNS 0; hold +0.03 ns | `runs/2026-12-21-top-route.rst`, 797c3c1 |
 | `bbv_top` global route | no overflow | 2 overflows (73,324 at the first floorplan) | `runs/2026-12-21-top-route.rst`, 797c3c1 |
-| `bbv_top` detailed route, DRC, LVS, sign-off, IR drop | clean, 1% | not run yet | |
+| `bbv_top` detailed route, DRC, LVS, sign-off, IR drop | clean, 1% | detailed route stopped at round 3 with 25,168 markers; the rest not run | `runs/2026-12-21-top-route.rst` |
 | flat timing across both levels, three modes | no violation | not run: no routed top | |
 | top clock at the sectors | sector registers at the top's mean | each sector's clock pin within 0.06 ns of its target (0.98 ns, from a register mean of 2.41 ns) | top CTS log, e4949fe |
 | partition starting utilization | 54% | 54.0% | sector floorplan |
@@ -56,9 +56,11 @@ routed sector and the top's clock-tree netlist.
 
 Open (each with its figure in `signoff/pending`):
 - the top's detailed routing, its GDS with the four sectors, its sign-off
-  run, flat timing, the IR sum and the gate-level runs on the routed top;
-  the top routes globally with 2 overflows after its strip was widened
-  (`runs/2026-12-21-top-route.rst`);
+  run, flat timing, the IR sum and the gate-level runs on the routed top.
+  The top routes globally with 2 overflows after its strip was widened, but
+  detailed routing stood at 25,168 markers after three rounds
+  (`runs/2026-12-21-top-route.rst`); the top must also be stitched again,
+  so that no chain ends on a register-port flop;
 - the outline: the top is 1.04 times as tall as wide, not about 1.5. At the
   sectors' 54% starting utilization the top would be 1,833.6 x 2,282.28 um
   (1.24), but its pair tests need a wider strip to route;
