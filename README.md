@@ -12,13 +12,13 @@ clock.
 ![bbv_sector routed](runs/bbv_sector_routed.png)
 
 `bbv_sector` is signed off: `signoff run signoff/bbv_sector.toml` ends in
-SIGNOFF PASS at commit 508ce88 (run record `runs/2026-12-21-sector-route.rst`,
-figures in `runs/signoff.csv`; the picture above is that layout). The top
-routes globally with the committed flow, but its detailed routing was
-stopped after three rounds with 25,168 markers; it has no GDS and no
-sign-off run yet, and the design as a whole is not signed off. Top figures below come from the flow's
-own reports with placement or global-route parasitics, and rest on the
-routed sector's views.
+SIGNOFF PASS at commit 508ce88 (run record
+`runs/2026-12-21-sector-route.rst`, figures in `runs/signoff.csv`; the
+picture above is that layout). The top routes globally with the committed
+flow, but its detailed routing was stopped after three rounds with 25,168
+markers; it has no GDS and no sign-off run yet, and the design as a whole is
+not signed off. Top figures below come from the flow's own reports with
+placement or global-route parasitics, and rest on the routed sector's views.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,7 +31,7 @@ routed sector's views.
 | `bbv_sector` DRC, LVS, antennas, slew | clean | clean | sector sign-off, 508ce88 |
 | `bbv_sector` static IR drop | 2% (sector's share of 3%) | 0.17% | sector sign-off, 508ce88 |
 | `bbv_sector` clock | tree built, ports near the mean | latency 1.47 ns, skew 0.20 ns, port skew 0.04 ns | sector sign-off, 508ce88 |
-| `bbv_top` after global route and repair, slow corner, global-route parasitics | 7.5 ns | WNS +0.09 ns, TNS 0; hold +0.03 ns | `runs/2026-12-21-top-route.rst`, 797c3c1 |
+| `bbv_top` after global route and repair, slow corner, global-route parasitics | 7.5 ns | WNS +0.09 ns on paths from `scan_en`, which the flow leaves free; TNS 0; hold +0.03 ns | `runs/2026-12-21-top-route.rst`, 797c3c1 |
 | `bbv_top` global route | no overflow | 2 overflows (73,324 at the first floorplan) | `runs/2026-12-21-top-route.rst`, 797c3c1 |
 | `bbv_top` detailed route, DRC, LVS, sign-off, IR drop | clean, 1% | detailed route stopped at round 3 with 25,168 markers; the rest not run | `runs/2026-12-21-top-route.rst` |
 | flat timing across both levels, three modes | no violation | not run: no routed top | |
@@ -39,20 +39,21 @@ routed sector's views.
 | partition starting utilization | 54% | 54.0% | sector floorplan |
 | outline | about 1.5 times as tall as wide | 2,193.60 x 2,282.28 um, 1.04 | top floorplan, e4949fe |
 | channels between partitions | at most 40 um | 30 um | top floorplan |
-| scan chains | 4 a partition and 4 at the top, within 10% | 20 chains of 502 to 504 flops (0.4%), shifted on the routed sector and the top's clock-tree netlist | `runs/2026-12-21-gate-level.rst` |
+| scan chains | 4 a partition and 4 at the top, within 10% | 20 chains of 502 to 504 flops (0.4%), shifted on the routed sector and the top's clock-tree netlist (first floorplan) | `runs/2026-12-21-gate-level.rst` |
 | coverage | 90% of lines and branches | top 99.3% lines, 99.1% branches; sector 99.5%, 99.0% | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7%, 75%; sector 90%, 95% | `runs/2026-12-21-mutants.rst` |
 
 ## Status
 
-Closed: specification, interface and design review (`doc/`); reference
-model and generated cases; the RTL of both levels at full size with
+Closed: specification, interface and design review (`doc/`); reference model
+and generated cases; the RTL of both levels at full size with
 `CLUSTERS_PER_SECTOR` = 4, frozen (`doc/spec.rst`, RTL freeze); the
-self-checking bench (eleven runs) with coverage and mutants above their bars;
-constraints per mode and level; the flow from synthesis through an ECO stage
-to GDS, the hand-off views and `make signoff`; `bbv_sector` signed off; the
-scan shift, four-state and MBIST runs with the memory-test report, on the
-routed sector and the top's clock-tree netlist.
+self-checking bench (eleven runs) with coverage and mutants above their
+bars; constraints per mode and level; the flow from synthesis through an ECO
+stage to GDS, the hand-off views and `make signoff`, run to the end on the
+sector; `bbv_sector` signed off; the scan shift, four-state and MBIST runs
+with the memory-test report, on the routed sector and the top's clock-tree
+netlist.
 
 Open (each with its figure in `signoff/pending`):
 - the top's detailed routing, its GDS with the four sectors, its sign-off
