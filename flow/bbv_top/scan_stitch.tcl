@@ -39,7 +39,32 @@ if { [llength $flops] > $chain_count * $target } {
         lappend segment [lindex $pair 1]
       }
       set free [lmap pair [lrange $by_distance $count end] { lindex $pair 1 }]
-      set segment [lreverse $segment]
+
+      # Walk from the pin to the nearest flop left each time, then shift the
+      # other way, so that the chain ends beside the pin. Taken in order of
+      # distance alone, consecutive flops lie on opposite sides of a ring
+      # round the pin, and the segments then took 448 mm of wire.
+      set walk {}
+      set x $pin_x
+      set y $pin_y
+      while { [llength $segment] > 0 } {
+        set best 0
+        set best_distance inf
+        for { set i 0 } { $i < [llength $segment] } { incr i } {
+          set flop [lindex $segment $i]
+          set distance [expr { abs([inst_x $flop] - $x) + abs([inst_y $flop] - $y) }]
+          if { $distance < $best_distance } {
+            set best $i
+            set best_distance $distance
+          }
+        }
+        set flop [lindex $segment $best]
+        lappend walk $flop
+        set segment [lreplace $segment $best $best]
+        set x [inst_x $flop]
+        set y [inst_y $flop]
+      }
+      set segment [lreverse $walk]
       $sector_pin disconnect
       lassign [stitch [port_net scan_in\[$port_index\]] $segment] end_net order
       $sector_pin connect $end_net

@@ -10,7 +10,7 @@ check_placement
 global_connect
 
 set route_args [list -output_drc $reports/11_route_drc.rpt -output_maze $reports/11_maze.log -verbose 1 \
-  -drc_report_iter_step 10]
+  -drc_report_iter_step 1]
 detailed_route {*}$route_args
 
 # Antennas left after routing: diodes and another routing pass, a few rounds
