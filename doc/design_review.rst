@@ -7,6 +7,12 @@ with a failing case, the fix that the specification now carries, and the
 bench run or flow run that covers it. Bench runs are named by their
 ``+test=`` argument.
 
+Rows 15 to 18 come from a second review, of the changes made during
+layout: the logger's later cluster fetch and pending flags, the top's wider
+floorplan, the scan stitching and the sector's port budgets. It also
+ran the logger in a unit bench of its own over 3,000 maps (144,517 records,
+no error), which is not part of the repository.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 20
@@ -155,3 +161,43 @@ bench run or flow run that covers it. Bench runs are named by their
      - ``open_windows``: maps with 64, 73 and 96 vetoed pairs and
        ``DROP_COUNT``; the limit is reached because a sector keeps four
        clusters (at three there are at most 54 records)
+   * - 15
+     - The outline cannot reach 1.5 times as tall as wide while the height
+       follows the stack. Four sectors of 476.28 um, five 30 um channels and
+       the 226.8 um south band give 2,282.28 um, so the width would have to
+       stay under 1,521.5 um, and the stack alone takes 1,525.68 um. The top
+       came out at 1.13 (2,023.20 um wide) and then 1.04 (2,193.60 um).
+     - medium
+     - Open. A die of about 1,815 x 2,722 um has the same area and the ratio
+       1.5, with the top's logic in a narrow east strip and a band south of
+       the stack, but it lengthens the cluster buses to about 2.3 mm and
+       narrows the strip that carries them. Not yet tried.
+     - the ``outline`` row of ``signoff/pending``
+   * - 16
+     - The top's segments ahead of the sector chains took the flops nearest
+       each sector's ``scan_in`` in order of distance, so consecutive flops
+       lay on opposite sides of a ring round the pin: 448 mm of chain wire
+       for 1,724 flops, 262 um a hop, 8.6% of the top's global-route wire in
+       the strip where detailed routing stalled.
+     - medium
+     - Each segment is ordered as a walk from the pin, each step to the
+       nearest flop left, and shifts back towards the pin. The 16 segments
+       now take 1.7 to 3.7 mm each.
+     - the stitcher's chain report, ``scan-sim`` on the routed top
+   * - 17
+     - The specification still gave 3,600 top flops, segments of 100 or 101
+       and chains of 495 to 497 after the logger gained 139 flops.
+     - low
+     - The Scan section gives 3,738 flops, segments of 107 or 108 and chains
+       of 502 to 504.
+     - ``scan-sim`` chain lengths
+   * - 18
+     - The 0.15 ns minimum delay on the sector's settings, configuration and
+       ``bist_start`` inputs was argued from a clock-to-Q plus two port
+       buffers, but these inputs come straight from the top's registers,
+       whose light-load clock-to-Q at the fast corner is about 0.113 ns.
+     - low
+     - The specification states the basis as it is. The sector keeps 0.15 ns
+       until its next run, since its worst input hold slack at the fast
+       corner is 0.171 ns.
+     - flat timing, hold at the fast corner

@@ -406,10 +406,14 @@ top route, the 2.8 mm wrap from sector 3 to sector 0, takes about 1.4 ns with
 ``sg13g2_buf_8`` repeaters every 400 um, which leaves about 2.6 ns for clock
 arrival differences between the sectors.
 
-An input that comes from a register in another partition or in the top never
-changes sooner than 0.15 ns after the clock: a fast-corner clock-to-Q is at
-least 0.118 ns, and the driving partition's output buffer and our input
-buffer add to it. These inputs have a minimum delay of 0.15 ns. The links
+An input that comes from a register in another partition or in the top has
+a minimum delay of 0.15 ns. The edge inputs come from a neighbour's output
+register through its output buffer, at least 0.118 ns of clock-to-Q plus the
+buffer. The settings, the configuration bus and ``bist_start`` come straight
+from the top's registers, whose fast-corner clock-to-Q at a light load is
+about 0.113 ns, so for them the figure holds only with about 0.035 ns of top
+wire and buffering. The sector's worst input hold slack at the fast corner
+is 0.171 ns, and flat timing checks these paths across the boundary. The links
 come from the top's pins through one buffer and keep a minimum of 0, as at
 the top.
 
@@ -452,10 +456,13 @@ top's pins. All 20 shift together, so they are balanced within 10% of each
 other: the sector chains within each sector, and the top's four against
 them, with short top segments ahead of sector chains where the top has more
 flops than a sector. Chains are stitched by location after global placement
-and never end on a synchronizer's first stage. Each sector has 1,577 flops in
-chains of 394 to 395, and the top has 3,600, so each sector chain gets a top
-segment of 100 or 101 flops ahead of it and the top's own four chains take
-the rest, 495 to 497 flops in every one of the 20 chains. The design has no clock
+never end on a synchronizer's first stage or on a flop of another clock than
+``clk``. Each sector has 1,577 flops in chains of 394 to 395, and the top has
+3,738, so each sector chain gets a top segment of 107 or 108 flops ahead of
+it and the top's own four chains take the rest, 502 to 504 flops in every
+one of the 20 chains. A segment takes the flops nearest its sector's
+``scan_in`` pin and is ordered as a walk from the pin outwards, each step to
+the nearest flop left, so that it ends beside the pin. The design has no clock
 gates: the only candidates, the MBIST engines, are small, and gating them
 would have put untested logic on their scan path for little power.
 
