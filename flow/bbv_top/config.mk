@@ -53,12 +53,14 @@ export PLACE_DENSITY = 0.70
 
 # Routing room in the east strip. The pair tests read all twelve clusters,
 # and at a starting utilization of 0.38 with Metal2 and Metal3 held back as
-# in the sector, global routing ended with 73,324 overflows; a wider strip and
-# the lighter adjustments below together brought it to 2. The router stops
-# after 10 rip-up rounds, and the top's clock nets take the default rule,
-# since its retries, each after dropping the spacing rule of a few clock
-# nets, never ended.
-export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4-TopMetal1 0.1
+# in the sector, global routing ended with 73,324 overflows. A wider strip and
+# adjustments of 0.3 left 2, but then filled Metal2 to the limit across the
+# strip and detailed routing stalled at 25,000 markers, most of them Metal2
+# shorts at the pins. Holding back half of Metal2 moves wire to Metal4 and
+# Metal5. The router stops after 10 rip-up rounds, and the top's clock nets
+# take the default rule, since its retries, each after dropping the spacing
+# rule of a few clock nets, never ended.
+export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.5 Metal3 0.4 Metal4-TopMetal1 0.1
 export GLOBAL_ROUTE_ITERATIONS = 10
 export GLOBAL_ROUTE_ALLOW_CONGESTION = 1
 export GLOBAL_ROUTE_CLOCK_NDR = 0
