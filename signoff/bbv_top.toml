@@ -1,5 +1,7 @@
 include = ["signoff/bbv_top.limits.toml", "signoff/bbv_top.sources.toml"]
 design = "design.json"
+# About seven times the sector's die, four sectors' GDS inside
+patience = 3
 
 [files]
 synth = "build/bbv_top/1_synth.v"

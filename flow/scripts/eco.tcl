@@ -5,6 +5,18 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/routing.tcl
 source [file dirname [info script]]/rows.tcl
 set_propagated_clock [all_clocks]
+
+# The incremental route uses the level's own global-route adjustments and
+# overflow allowance, as global routing did
+if { [info exists ::env(GLOBAL_ROUTE_ADJUSTMENTS)] } {
+  foreach {layers share} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $share
+  }
+}
+set incremental_args {}
+if { [info exists ::env(GLOBAL_ROUTE_ALLOW_CONGESTION)] && $::env(GLOBAL_ROUTE_ALLOW_CONGESTION) } {
+  lappend incremental_args -allow_congestion
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Sign-off reads the slow corner with 12% more wire capacitance than these
@@ -89,7 +101,7 @@ foreach net $rerouted {
   }
 }
 puts "Nets routed again after the repair: $changed"
-global_route -end_incremental -congestion_report_file $reports/12_congestion.rpt
+global_route -end_incremental {*}$incremental_args -congestion_report_file $reports/12_congestion.rpt
 
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 check_placement
