@@ -74,6 +74,10 @@ foreach inst [$block getInsts] {
 }
 puts "Macro inputs buffered: $slow_pins"
 
+# Slew, capacitance and fanout. The routing stages add antenna diodes, each
+# one more load, after the last repair of the placed design.
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp -match_cell_footprint
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 detailed_placement
