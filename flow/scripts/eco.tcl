@@ -80,7 +80,23 @@ repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
 
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp -match_cell_footprint
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+
+# Cells that the repairs left alone are locked while the new and resized ones
+# are legalized. Left free, the legalizer moved 4,378 um of cells in all under
+# routed wires, and the router then met 18,561 markers in its first round.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name]
+       && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Every net with a new, resized or moved cell is routed again
 set changed 0
