@@ -120,7 +120,7 @@ committed = "signoff/bbv_top.sources.toml"
 built = "build/bbv_top/power_sources.toml"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_sector*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are replaced and stitched by location after global placement"
+reason = "scan chains are replaced and stitched by location after global placement, and top segments are put ahead of the sectors' scan inputs, which only shift mode reads"
