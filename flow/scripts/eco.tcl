@@ -74,29 +74,9 @@ foreach inst [$block getInsts] {
 }
 puts "Macro inputs buffered: $slow_pins"
 
-# Slew, capacitance and fanout. The routing stages add antenna diodes, each
-# one more load, after the last repair of the placed design.
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
-
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp -match_cell_footprint
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
-
-# Cells that the repairs left alone are locked while the new and resized ones
-# are legalized. Left free, the legalizer moved 4,378 um of cells in all under
-# routed wires, and the router then met 18,561 markers in its first round.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name]
-       && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
 # Every net with a new, resized or moved cell is routed again
 set changed 0
@@ -126,22 +106,7 @@ global_route -end_incremental {*}$incremental_args -congestion_report_file $repo
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 check_placement
 global_connect
-set route_args [list -output_drc $reports/12_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-# Antennas on the rerouted nets
-# The buffers of the macro inputs and the electrical repair split long nets,
-# and on the top 20 new nets broke the antenna rule (ratio up to 1,693), so
-# the ECO gets the same diode rounds as detailed routing.
-set round 0
-while { [check_antennas -report_file $reports/12_antennas_$round.rpt] && $round < 3 } {
-  remove_fillers
-  repair_antennas sg13g2_antennanp
-  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-  global_connect
-  detailed_route {*}$route_args
-  incr round
-}
+detailed_route -output_drc $reports/12_route_drc.rpt -verbose 1
 check_antennas -report_file $reports/12_antennas.rpt
 if { ![design_is_routed] } {
   error "nets are left unrouted"
