@@ -65,6 +65,11 @@ export GLOBAL_ROUTE_ITERATIONS = 10
 export GLOBAL_ROUTE_ALLOW_CONGESTION = 1
 export GLOBAL_ROUTE_CLOCK_NDR = 0
 
+# The ECO's repairs reroute the nets they touch, and on the top they left
+# slews up to 6.5 ns and a reset recovery miss of 6.2 ns that the routed
+# database did not have, so the top passes its routed database on without them
+export ECO_REPAIRS = 0
+
 # The sector's abstract has no antenna data, so its pins get diodes at routing
 export HARDENED_BLOCKS = bbv_sector
 

@@ -1,6 +1,13 @@
 # Electrical and timing repair on the routed database, with extracted parasitics
 set ::clock_tree_built 1
 set stage_input $::env(WORK_HOME)/11_detail_route.odb
+
+# A level may pass its routed database on without the repairs (ECO_REPAIRS = 0)
+if { [info exists ::env(ECO_REPAIRS)] && !$::env(ECO_REPAIRS) } {
+  read_db $stage_input
+  write_db $::env(WORK_HOME)/12_eco.odb
+  exit
+}
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/routing.tcl
 source [file dirname [info script]]/rows.tcl
