@@ -994,8 +994,8 @@ def case_edges(case):
 REGISTER_OF_INSTANCE = {}
 for _k in range(m.SECTORS):
     for _b in range(3):
-        REGISTER_OF_INSTANCE[f"*.u_sector{_k}.*u_bank{_b}*"] = (m.sector_base(_k) + m.BIST_BANK + _b, 32, 2)
-    REGISTER_OF_INSTANCE[f"*.u_sector{_k}.*u_lookup*"] = (m.sector_base(_k) + m.BIST_LOOKUP, 32, 1)
+        REGISTER_OF_INSTANCE[f"*u_sector{_k}.*u_bank{_b}*"] = (m.sector_base(_k) + m.BIST_BANK + _b, 32, 2)
+    REGISTER_OF_INSTANCE[f"*u_sector{_k}.*u_lookup*"] = (m.sector_base(_k) + m.BIST_LOOKUP, 32, 1)
 for _s in range(2):
     REGISTER_OF_INSTANCE[f"*.u_snap{_s}*"] = (m.BIST_SNAP + _s, 64, 1)
 
@@ -1145,22 +1145,22 @@ def case_mbist(case):
 
 
 MBIST_FAULTS = [
-    ("*.u_sector1.*u_bank2*", 0, 0x37, 4, 1),
-    ("*.u_sector2.*u_bank0*", 1, 0xA5, 7, 0),
-    ("*.u_sector0.*u_bank1*", 1, 0x10, 0, 0),
-    ("*.u_sector0.*u_bank1*", 0, 0xC8, 1, 0),
-    ("*.u_sector3.*u_bank1*", 2, 0x66, 31, 1),
-    ("*.u_sector3.*u_lookup*", 0, 0xF0, 2, 1),
-    ("*.u_sector3.*u_lookup*", 0, 0x05, 2, 0),
+    ("*u_sector1.*u_bank2*", 0, 0x37, 4, 1),
+    ("*u_sector2.*u_bank0*", 1, 0xA5, 7, 0),
+    ("*u_sector0.*u_bank1*", 1, 0x10, 0, 0),
+    ("*u_sector0.*u_bank1*", 0, 0xC8, 1, 0),
+    ("*u_sector3.*u_bank1*", 2, 0x66, 31, 1),
+    ("*u_sector3.*u_lookup*", 0, 0xF0, 2, 1),
+    ("*u_sector3.*u_lookup*", 0, 0x05, 2, 0),
     ("*.u_snap1*", 0, 0x80, 63, 1),
     ("*.u_snap1*", 0, 0x3F, 62, 0),
 ]
 
 
 # Every read of sector 3 mismatches, and each bank of the other sectors fails through port B only
-TEST_MODE_FAULTS = [(f"*.u_sector3.*{name}*", 2, -1, bit, 1)
+TEST_MODE_FAULTS = [(f"*u_sector3.*{name}*", 2, -1, bit, 1)
                     for name in ("u_bank0", "u_bank1", "u_bank2", "u_lookup") for bit in (0, 1)] + \
-    [(f"*.u_sector{k}.*u_bank{b}*", 1, (0x2B + 0x35 * (3 * k + b)) % 256, (11 * k + 5 * b) % 32, (k + b) % 2)
+    [(f"*u_sector{k}.*u_bank{b}*", 1, (0x2B + 0x35 * (3 * k + b)) % 256, (11 * k + 5 * b) % 32, (k + b) % 2)
      for k in range(3) for b in range(3)]
 # Clock cycles from the start to the middle of M5 of the port-A pass: 2,304 operations and a few
 # cycles to open BIST_EN
