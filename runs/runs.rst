@@ -186,3 +186,69 @@ and hold at the fast corner with minimum RC. Area is the die.
      - 25,168 router markers
      - 2,193.60 x 2,282.28
      - ``2026-12-21-top-route.rst``
+   * - top, placement density 0.50 (experiment)
+     - 9c5f196, make variable
+     - ``bbv_top``
+     - global route, router alone
+     - -0.39 (after the tree)
+     - -24.7
+     - +0.10
+     - 299 (adjustments 0.3, 0.3, 0.1)
+     - not run
+     - 2,193.60 x 2,282.28
+     - ``2026-12-22-top-detailed-route.rst``
+   * - top, adjustments 0.5, 0.4, 0.1
+     - 9c5f196, make variable; in the flow from c215d69
+     - ``bbv_top``
+     - detailed route, round 3, stopped
+     - -0.18 (global route)
+     - -0.39
+     - +0.10 (global route)
+     - 242
+     - 12,497 router markers
+     - 2,193.60 x 2,282.28
+     - ``2026-12-22-top-detailed-route.rst``
+   * - top, walk-ordered scan segments
+     - c215d69
+     - ``bbv_top``
+     - detailed route, clean
+     - +0.15 (global route)
+     - 0.00
+     - +0.07 (global route)
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 2,193.60 x 2,282.28
+     - ``2026-12-22-top-detailed-route.rst``
+   * - top, ECO with electrical repair and locked legalization
+     - b64e218
+     - ``bbv_top``
+     - sign-off, stopped after timing
+     - -4.97 (sign-off)
+     - -185.1
+     - -1.401 (shift, slow)
+     - 0
+     - 20 antenna nets
+     - 2,193.60 x 2,282.28
+     - ``2026-12-22-top-detailed-route.rst``
+   * - top, routed, ECO repairs skipped (sign-off)
+     - cf808f5
+     - ``bbv_top``
+     - sign-off, all but DRC
+     - -1.125 (sign-off, func)
+     - -33.12
+     - -1.391 (shift, slow)
+     - 0
+     - LVS clean; DRC not finished
+     - 2,193.60 x 2,282.28
+     - ``2026-12-22-top-detailed-route.rst``
+   * - flat, routed top and sectors
+     - cf808f5
+     - both
+     - flat timing, six sessions
+     - -1.127 (func, slow)
+     - -33.14
+     - -1.445 (shift, slow)
+     -
+     -
+     -
+     - ``2026-12-22-flat-timing.rst``

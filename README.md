@@ -9,37 +9,41 @@ prescaled veto word and a cluster summary. It has 18 SRAMs with March C-
 MBIST, 20 scan chains and a request/acknowledge register port on its own
 clock.
 
-![bbv_sector routed](runs/bbv_sector_routed.png)
+![bbv_top routed](runs/bbv_top_routed.png)
 
 `bbv_sector` is signed off: `signoff run signoff/bbv_sector.toml` ends in
-SIGNOFF PASS at commit 508ce88 (run record
-`runs/2026-12-21-sector-route.rst`, figures in `runs/signoff.csv`; the
-picture above is that layout). The top routes globally with the committed
-flow, but its detailed routing was stopped after three rounds with 25,168
-markers; it has no GDS and no sign-off run yet, and the design as a whole is
-not signed off. Top figures below come from the flow's own reports with
-placement or global-route parasitics, and rest on the routed sector's views.
+SIGNOFF PASS at commit 508ce88 (`runs/2026-12-21-sector-route.rst`). The
+top is routed, with its GDS assembled from the four sector GDS and the two
+snapshot SRAMs (the picture above). Its whole sign-off run had finished
+every check but DRC when this round of work ended, so it is not yet in
+`runs/signoff.csv`; its misses are listed in `signoff/pending`. The design
+is not signed off. Top, flat and gate-level figures come from commit
+cf808f5 (flow) and its routed database, which skips the ECO's repairs
+(`runs/2026-12-22-top-detailed-route.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | maps judged | one every 72 cycles | 72.0 cycles a map | bench `workload` |
 | latency, last link word to veto | at most 33 cycles | 30 cycles | bench, every run |
-| MBIST, all 18 instances | at most 6,000 cycles | 5,154 cycles, 18 of 18 pass, also on the routed sector's and the top's clock-tree netlists | bench `mbist`; `runs/memory_test_report.rst` |
+| MBIST, all 18 instances | at most 6,000 cycles | 5,154 cycles, 18 of 18 pass, also on the routed netlists of both levels | bench `mbist`; `runs/memory_test_report.rst`, `runs/2026-12-22-gate-level-routed.rst` |
 | size | about 82,000 cells, 18 SRAMs | 82,923 cells after synthesis (4 x 8,751 + 47,919), 18 SRAMs; 12,039 placed a sector | `runs/2026-12-21-first-synthesis.rst`, sector sign-off |
 | `bbv_sector` setup, all modes, slow corner, max RC | no violation | +0.130 ns (func, mbist); +26.3 ns (shift) | sector sign-off, 508ce88 |
 | `bbv_sector` hold, all modes, fast corner, min RC | no violation | +0.049 ns | sector sign-off, 508ce88 |
 | `bbv_sector` DRC, LVS, antennas, slew | clean | clean | sector sign-off, 508ce88 |
 | `bbv_sector` static IR drop | 2% (sector's share of 3%) | 0.17% | sector sign-off, 508ce88 |
 | `bbv_sector` clock | tree built, ports near the mean | latency 1.47 ns, skew 0.20 ns, port skew 0.04 ns | sector sign-off, 508ce88 |
-| `bbv_top` after global route and repair, slow corner, global-route parasitics | 7.5 ns | WNS +0.09 ns on paths from `scan_en`, which the flow leaves free; TNS 0; hold +0.03 ns | `runs/2026-12-21-top-route.rst`, 797c3c1 |
-| `bbv_top` global route | no overflow | 2 overflows (73,324 at the first floorplan) | `runs/2026-12-21-top-route.rst`, 797c3c1 |
-| `bbv_top` detailed route, DRC, LVS, sign-off, IR drop | clean, 1% | detailed route stopped at round 3 with 25,168 markers; the rest not run | `runs/2026-12-21-top-route.rst` |
-| flat timing across both levels, three modes | no violation | not run: no routed top | |
-| top clock at the sectors | sector registers at the top's mean | each sector's clock pin within 0.06 ns of its target (0.98 ns, from a register mean of 2.41 ns) | top CTS log, e4949fe |
+| `bbv_top` setup, slow corner, max RC | no violation | -1.125 ns in func and mbist (95 endpoints, pair tests); shift met | top sign-off, cf808f5 |
+| `bbv_top` hold | no violation | -1.391 ns in shift at the slow corner, -0.670 ns fast (56 register-port chain hops); func and mbist met | top sign-off, cf808f5 |
+| `bbv_top` slew, capacitance | Liberty limits | 14 pins over slew (worst 3.11 ns), 11 over capacitance (worst 367 fF) | top sign-off, cf808f5 |
+| `bbv_top` routing, antennas, LVS, equivalence, crossings | clean | router markers 0, antennas clean, LVS clean, equiv and rtl pass, crossings pass | top sign-off, cf808f5 |
+| `bbv_top` DRC, LVS | clean | LVS clean; DRC run not finished: the tiled front, back and wells decks and four of the six further decks found nothing, two were still running after 66 minutes | top sign-off, cf808f5 |
+| `bbv_top` static IR drop | 1% (top's share of 3%) | 0.29% on VDD, 0.25% on VSS; 0.46% with the sector's 0.17% (by hand, since `check-ir-split` needs the run's report) | top sign-off, cf808f5 |
+| flat timing across both levels, three modes | no violation | setup -1.127 ns (func, mbist); hold -1.445 ns (shift); across the sector boundary setup +0.344 ns, hold +0.003 ns | `runs/2026-12-22-flat-timing.rst` |
+| top clock at the sectors | sector registers at the top's mean | 0.37 to 0.50 ns early at the slow corner in flat timing | `runs/2026-12-22-flat-timing.rst` |
 | partition starting utilization | 54% | 54.0% | sector floorplan |
 | outline | about 1.5 times as tall as wide | 2,193.60 x 2,282.28 um, 1.04 | top floorplan, e4949fe |
 | channels between partitions | at most 40 um | 30 um | top floorplan |
-| scan chains | 4 a partition and 4 at the top, within 10% | 20 chains of 502 to 504 flops (0.4%), shifted on the routed sector and the top's clock-tree netlist (first floorplan) | `runs/2026-12-21-gate-level.rst` |
+| scan chains | 4 a partition and 4 at the top, within 10% | 20 chains of 502 to 504 flops (0.4%), shifted on the routed netlists | `runs/2026-12-22-gate-level-routed.rst` |
 | coverage | 90% of lines and branches | top 99.3% lines, 99.1% branches; sector 99.5%, 99.0% | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7%, 75%; sector 90%, 95% | `runs/2026-12-21-mutants.rst` |
 
@@ -49,22 +53,29 @@ Closed: specification, interface and design review (`doc/`); reference model
 and generated cases; the RTL of both levels at full size with
 `CLUSTERS_PER_SECTOR` = 4, frozen (`doc/spec.rst`, RTL freeze); the
 self-checking bench (eleven runs) with coverage and mutants above their
-bars; constraints per mode and level; the flow from synthesis through an ECO
-stage to GDS, the hand-off views and `make signoff`, run to the end on the
-sector; `bbv_sector` signed off; the scan shift, four-state and MBIST runs
-with the memory-test report, on the routed sector and the top's clock-tree
-netlist.
+bars; constraints per mode and level; the flow from synthesis to GDS at both
+levels, the hand-off views and `make signoff`; `bbv_sector` signed off; the
+top routed, assembled and run through every sign-off check but DRC; flat
+timing; the
+scan shift, four-state and MBIST runs with the memory-test report on the
+routed netlists of both levels.
 
 Open (each with its figure in `signoff/pending`):
-- the top's detailed routing, its GDS with the four sectors, its sign-off
-  run, flat timing, the IR sum and the gate-level runs on the routed top.
-  The top routes globally with 2 overflows after its strip was widened, but
-  detailed routing stood at 25,168 markers after three rounds
-  (`runs/2026-12-21-top-route.rst`); the top must also be stitched again,
-  so that no chain ends on a register-port flop;
-- the outline: the top is 1.04 times as tall as wide, not about 1.5. At the
-  sectors' 54% starting utilization the top would be 1,833.6 x 2,282.28 um
-  (1.24), but its pair tests need a wider strip to route;
+- the top's setup in the pair tests (-1.125 ns), which the ECO stage was to
+  close; on the top its rerouting made things worse, so the top skips its
+  repairs for now (`ECO_REPAIRS = 0`);
+- hold in shift where a chain enters a register-port flop (-1.391 ns): the
+  flow's functional constraints leave the port's clock unrelated to `clk`,
+  so no repair saw these hops;
+- the slew and capacitance left by the routing stages' antenna diodes;
+- the top's DRC, which had not finished when this round ended, and the IR
+  split script, which reads the run's report;
+- the top's `mbist_faults` gate-level run failed in that run because its
+  fault patterns missed the renamed sector instances; with the patterns
+  fixed (358e0b4) `signoff run --only gatesim` passes;
+- the top's clock taps for the sectors, 0.37 to 0.50 ns early in flat timing;
+- the outline: 1.04 times as tall as wide, not about 1.5. With the height
+  set by the stack no width reaches 1.5 (`doc/design_review.rst`, row 15);
 - two findings that wait for an ECO after the freeze (`doc/spec.rst`).
 
 ## Using it
