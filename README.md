@@ -60,7 +60,7 @@ timing; the
 scan shift, four-state and MBIST runs with the memory-test report on the
 routed netlists of both levels.
 
-Open (each with its figure in `signoff/pending`):
+Open (the misses with their figures in `signoff/pending`):
 - the top's setup in the pair tests (-1.125 ns), which the ECO stage was to
   close; on the top its rerouting made things worse, so the top skips its
   repairs for now (`ECO_REPAIRS = 0`);
@@ -70,10 +70,8 @@ Open (each with its figure in `signoff/pending`):
 - the slew and capacitance left by the routing stages' antenna diodes;
 - the top's DRC, which had not finished when this round ended, and the IR
   split script, which reads the run's report;
-- the top's `mbist_faults` gate-level run failed in that run because its
-  fault patterns missed the renamed sector instances; with the patterns
-  fixed (358e0b4) `signoff run --only gatesim` passes;
-- the top's clock taps for the sectors, 0.37 to 0.50 ns early in flat timing;
+- the top's clock taps for the sectors, 0.37 to 0.50 ns early in flat
+  timing, inside the 0.5 ns allowed;
 - the outline: 1.04 times as tall as wide, not about 1.5. With the height
   set by the stack no width reaches 1.5 (`doc/design_review.rst`, row 15);
 - two findings that wait for an ECO after the freeze (`doc/spec.rst`).
