@@ -179,7 +179,7 @@ Sign-off of the routed top
 
 ``signoff run signoff/bbv_top.toml --record`` at commit cf808f5, on the
 routed database without the ECO's repairs (``-j 11``). Every check but DRC
-had finished when this round of work ended, 80 minutes in, so the run
+had finished when this round of work ended, 100 minutes in, so the run
 wrote no verdict and no line of ``runs/signoff.csv``. Its log::
 
     N/A   frozen       the configuration freezes nothing
@@ -214,7 +214,7 @@ wrote no verdict and no line of ``runs/signoff.csv``. Its log::
 
 The static drop was 0.29% on VDD and 0.25% on VSS, against the top's 1%.
 Of the DRC decks, the tiled front, back and wells decks and four of the six
-further decks had found nothing; the other two were still running after 66
+further decks had found nothing; the other two were still running after 83
 minutes.
 
 Setup misses only in the pair tests, the deepest logic of the top::

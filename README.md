@@ -36,7 +36,7 @@ cf808f5 (flow) and its routed database, which skips the ECO's repairs
 | `bbv_top` hold | no violation | -1.391 ns in shift at the slow corner, -0.670 ns fast (56 register-port chain hops); func and mbist met | top sign-off, cf808f5 |
 | `bbv_top` slew, capacitance | Liberty limits | 14 pins over slew (worst 3.11 ns), 11 over capacitance (worst 367 fF) | top sign-off, cf808f5 |
 | `bbv_top` routing, antennas, LVS, equivalence, crossings | clean | router markers 0, antennas clean, LVS clean, equiv and rtl pass, crossings pass | top sign-off, cf808f5 |
-| `bbv_top` DRC, LVS | clean | LVS clean; DRC run not finished: the tiled front, back and wells decks and four of the six further decks found nothing, two were still running after 66 minutes | top sign-off, cf808f5 |
+| `bbv_top` DRC, LVS | clean | LVS clean; DRC run not finished: the tiled front, back and wells decks and four of the six further decks found nothing, two were still running after 83 minutes | top sign-off, cf808f5 |
 | `bbv_top` static IR drop | 1% (top's share of 3%) | 0.29% on VDD, 0.25% on VSS; 0.46% with the sector's 0.17% (by hand, since `check-ir-split` needs the run's report) | top sign-off, cf808f5 |
 | flat timing across both levels, three modes | no violation | setup -1.127 ns (func, mbist); hold -1.445 ns (shift); across the sector boundary setup +0.344 ns, hold +0.003 ns | `runs/2026-12-22-flat-timing.rst` |
 | top clock at the sectors | sector registers at the top's mean | 0.37 to 0.50 ns early at the slow corner in flat timing | `runs/2026-12-22-flat-timing.rst` |
