@@ -322,6 +322,15 @@ also built without regard to the macros, which the legalizer then moves
 the buffers off: routed round them, a sixth of the top's registers got the
 clock 0.5 to 0.9 ns late.
 
+In shift the register port's flops take ``clk`` through the clock mux, and
+the chains pass between them and the core flops. The tree builder balances
+the mux's ``clk`` input with a string of delay buffers, which put the
+port's flops 1.9 ns behind the core flops in shift. The tree stage takes
+buffers off that string until the port's flops, reached through the mux,
+meet the core registers' mean arrival at the slow corner
+(``runs/2026-12-22-top-wire-model-and-test-clock.rst``). The string counts
+in no other mode, since there the mux passes ``reg_clk``.
+
 
 Floorplan
 ---------

@@ -118,6 +118,103 @@ dict for {sram pins} $sram_clock_pins {
 }
 detailed_placement
 
+# Test input of a clock mux
+# The tree builder gives the core clock's input of a clock mux a string of
+# delay buffers. They count only in shift, where the register port's flops
+# take the core clock through the mux, and there they left those flops 1.9 ns
+# behind the core registers, so every chain hop from a core flop into the
+# port missed hold. We take delay buffers off the string, the ones nearest
+# the mux first, until the flops behind the mux meet the core registers' mean
+# at the slow corner.
+proc driving_buffers { iterm } {
+  set chain {}
+  while { [$iterm getNet] != "NULL" } {
+    set driver [[$iterm getNet] getFirstDriverInst]
+    if { $driver == "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]] } {
+      break
+    }
+    lappend chain $driver
+    set iterm [$driver findITerm A]
+  }
+  return [list $chain [$iterm getNet]]
+}
+
+proc bypass_buffer { inst } {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach load [$output getITerms] {
+    if { [$load getInst] != $inst } {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc pin_name { iterm } {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Arrival at the flops behind a mux output when the test input is selected
+proc through_test_input { clock test_input func_input } {
+  set test_arrival [get_property [get_pins [pin_name $test_input]] arrival_max_rise]
+  set func_arrival [get_property [get_pins [pin_name $func_input]] arrival_max_rise]
+  return [expr { [mean_clock_arrival [get_name $clock] slow] - $func_arrival + $test_arrival }]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival clk slow]
+foreach clock [all_clocks] {
+  if { ![$clock is_generated] } {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    set mux [sta::sta_to_db_inst [$source instance]]
+    set test_input ""
+    set func_input ""
+    foreach iterm [$mux getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" || [[$iterm getMTerm] getName] == "S" } {
+        continue
+      }
+      lassign [driving_buffers $iterm] chain root
+      if { $root == $clock_net } {
+        set test_input $iterm
+        set delays {}
+        foreach buffer $chain {
+          if { [string match delaybuf_* [$buffer getName]] } {
+            lappend delays $buffer
+          }
+        }
+      } else {
+        set func_input $iterm
+      }
+    }
+    if { $test_input == "" || $func_input == "" || [llength $delays] == 0 } {
+      continue
+    }
+
+    set before [through_test_input $clock $test_input $func_input]
+    set first [lindex $delays end]
+    set last [lindex $delays 0]
+    set per_buffer [expr { ([get_property [get_pins [$last getName]/X] arrival_max_rise] \
+      - [get_property [get_pins [$first getName]/A] arrival_max_rise]) / [llength $delays] }]
+    set excess [expr { int(round(($before - $core_mean) / $per_buffer)) }]
+    set removed 0
+    foreach buffer $delays {
+      if { $removed >= $excess } {
+        break
+      }
+      bypass_buffer $buffer
+      incr removed
+    }
+    estimate_parasitics -placement
+    puts [format "%s: %d of %d delay buffers taken off its core clock input; flops behind it %.3f ns, now %.3f ns, core registers %.3f ns, at the slow corner" \
+      [$mux getName] $removed [llength $delays] $before [through_test_input $clock $test_input $func_input] $core_mean]
+  }
+}
+
 # Hardened blocks
 # The target arrival at a block's clock pin is the registers' mean arrival
 # less the block's insertion delay from its slow view. The pin gets its own
