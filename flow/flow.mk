@@ -71,7 +71,7 @@ define flow_stage_rules
 $(FLOW_BUILD)/$(1)/$(2).sum: FORCE | $(FLOW_BUILD)/$(1)/$(4).odb
 	@$$(call flow_stamp,$(FLOW_BUILD)/$(1)/$(4).sum $(FLOW_SCRIPTS)/$(3).tcl \
 	  $(5:%=$(FLOW_ROOT)/flow/$(1)/%.tcl) $(6:%=$(FLOW_SCRIPTS)/%.tcl) $(FLOW_ROOT)/flow/$(1)/config.mk \
-	  $(FLOW_COMMON) $(call flow_sdc_files,$(1)),$$@)
+	  $(FLOW_COMMON) $(call flow_sdc_files,$(1)) $(wildcard $(FLOW_ROOT)/flow/$(1)/wire_rc.tcl),$$@)
 
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sum
 	$(call flow_orfs,$(1)) SDC_FILE=$(flow_sdc_$(1)) RUN_LOG_NAME_STEM=$(2) \
@@ -129,7 +129,7 @@ $(call flow_stage_rules,$(1),8_cts,cts,7_detail_place)
 $(call flow_stage_rules,$(1),9_cts_repair,cts_repair,8_cts)
 $(call flow_stage_rules,$(1),10_global_route,global_route,9_cts_repair)
 $(call flow_stage_rules,$(1),11_detail_route,detail_route,10_global_route)
-$(call flow_stage_rules,$(1),12_eco,eco,11_detail_route,,extract)
+$(call flow_stage_rules,$(1),12_eco,eco,11_detail_route,,extract eco_round)
 $(call flow_final_rules,$(1))
 $(call flow_check_rules,$(1))
 
@@ -144,10 +144,12 @@ final-$(1): $(FLOW_BUILD)/$(1)/results/6_final.gds
 image-$(1): $(FLOW_BUILD)/$(1)/7_detail_place.odb
 	QT_QPA_PLATFORM=offscreen $(call flow_orfs,$(1)) RUN_LOG_NAME_STEM=image RUN_SCRIPT=$(FLOW_SCRIPTS)/image.tcl \
 	  IMAGE_STAGE=7_detail_place IMAGE_NAME=placed run
+	convert $(FLOW_BUILD)/$(1)/$(1)_placed.png -resize 560x -colors 64 $(FLOW_ROOT)/runs/$(1)_placed.png
 
 image-routed-$(1): $(FLOW_BUILD)/$(1)/results/6_final.gds
 	QT_QPA_PLATFORM=offscreen $(call flow_orfs,$(1)) RUN_LOG_NAME_STEM=image RUN_SCRIPT=$(FLOW_SCRIPTS)/image.tcl \
 	  IMAGE_STAGE=results/6_final IMAGE_NAME=routed run
+	convert $(FLOW_BUILD)/$(1)/$(1)_routed.png -resize 560x -colors 64 $(FLOW_ROOT)/runs/$(1)_routed.png
 endef
 
 $(foreach level,bbv_sector bbv_top,$(eval $(call flow_level_rules,$(level))))
@@ -177,6 +179,15 @@ $(FLOW_BUILD)/bbv_top/power_sources.toml: $(FLOW_BUILD)/bbv_top/results/6_final.
 	WORK_HOME=$(FLOW_BUILD)/bbv_top POWER_SOURCES_OUT=$@.new openroad -no_init -exit -threads 1 \
 	  $(FLOW_SCRIPTS)/power_sources.tcl
 	mv $@.new $@
+
+# Wire capacitance a layer for a level's global-route estimates, fitted to
+# its routed database and committed, since the flow reads it before routing
+.PHONY: wire-rc-bbv_top
+wire-rc-bbv_top: $(FLOW_BUILD)/bbv_top/results/6_final.gds
+	$(call flow_orfs,bbv_top) SDC_FILE=$(flow_sdc_bbv_top) RUN_LOG_NAME_STEM=wire_rc \
+	  RUN_SCRIPT=$(FLOW_SCRIPTS)/wire_rc_lengths.tcl WIRE_RC_CSV=$(FLOW_BUILD)/bbv_top/wire_rc.csv run
+	python3 $(FLOW_SCRIPTS)/fit_wire_rc.py $(FLOW_BUILD)/bbv_top/wire_rc.csv --level bbv_top \
+	  --out $(FLOW_ROOT)/flow/bbv_top/wire_rc.tcl
 
 .PHONY: power-sources-bbv_top
 power-sources-bbv_top: $(FLOW_BUILD)/bbv_top/power_sources.toml

@@ -61,14 +61,24 @@ export PLACE_DENSITY = 0.70
 # take the default rule, since its retries, each after dropping the spacing
 # rule of a few clock nets, never ended.
 export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.5 Metal3 0.4 Metal4-TopMetal1 0.1
+
+# Global-route estimates with the platform's layer values read the top's long
+# wires 1.24 times lighter than its extraction, since they give Metal5 half
+# its capacitance and TopMetal1 none, and the pair tests then missed by 1.1 ns
+# at sign-off after a repair that ended at +0.15 ns. The top's estimates use
+# capacitances fitted to its own routed database (make wire-rc-bbv_top).
+export WIRE_RC_FILE = $(PROJECT_ROOT)/flow/bbv_top/wire_rc.tcl
 export GLOBAL_ROUTE_ITERATIONS = 10
 export GLOBAL_ROUTE_ALLOW_CONGESTION = 1
 export GLOBAL_ROUTE_CLOCK_NDR = 0
 
-# The ECO's repairs reroute the nets they touch, and on the top they left
-# slews up to 6.5 ns and a reset recovery miss of 6.2 ns that the routed
-# database did not have, so the top passes its routed database on without them
-export ECO_REPAIRS = 0
+# The sector's ECO repairs reroute every net they touch, and on the top they
+# left slews up to 6.5 ns and a reset recovery miss of 6.2 ns that the routed
+# database did not have. The top's ECO only mends hold in shift, one corner a
+# round, where a chain passes between the register port's flops and the core
+# flops: the flow's functional constraints give those hops no hold check.
+export ECO_ROUNDS = fast:shift slow:shift
+export ECO_HOLD_MARGIN = 0.05
 
 # The sector's abstract has no antenna data, so its pins get diodes at routing
 export HARDENED_BLOCKS = bbv_sector

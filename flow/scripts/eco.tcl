@@ -2,6 +2,47 @@
 set ::clock_tree_built 1
 set stage_input $::env(WORK_HOME)/11_detail_route.odb
 
+# A level may instead run hold rounds (ECO_ROUNDS, each CORNER:MODE), each an
+# openroad session of its own with one corner loaded: with both, a generated
+# clock takes the slow corner's latency at the fast one too, and the repair
+# would chase misses that sign-off doesn't see. Each round reads its own
+# extraction, with the capacitance scaled as sign-off scales it.
+if { [info exists ::env(ECO_ROUNDS)] } {
+  set odb $stage_input
+  set constraints [file dirname $::env(SDC_FILE)]
+  foreach round $::env(ECO_ROUNDS) {
+    lassign [split $round :] corner mode
+    set spef $::env(WORK_HOME)/12_eco_${corner}_$mode.spef
+    set ::env(EXTRACT_ODB) $odb
+    set ::env(EXTRACT_SPEF) $spef.nominal
+    exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) [file dirname [info script]]/extract.tcl \
+      >@ stdout 2>@ stderr
+    set scale [dict get {slow 1.12 fast 0.88 typ 1} $corner]
+    set input [open $spef.nominal]
+    set output [open $spef w]
+    while { [gets $input line] >= 0 } {
+      if { [regexp {^\*C_UNIT 1 PF} $line] } {
+        set line "*C_UNIT $scale PF"
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    file delete $spef.nominal
+
+    set ::env(ECO_CORNER) $corner
+    set ::env(ECO_SDC) $constraints/$::env(DESIGN_NAME).$mode.sdc
+    set ::env(ECO_SPEF) $spef
+    set ::env(ECO_INPUT) $odb
+    set ::env(ECO_OUTPUT) $::env(WORK_HOME)/12_eco_${corner}_$mode.odb
+    exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) [file dirname [info script]]/eco_round.tcl \
+      >@ stdout 2>@ stderr
+    set odb $::env(ECO_OUTPUT)
+  }
+  file copy -force $odb $::env(WORK_HOME)/12_eco.odb
+  exit
+}
+
 # A level may pass its routed database on without the repairs (ECO_REPAIRS = 0)
 if { [info exists ::env(ECO_REPAIRS)] && !$::env(ECO_REPAIRS) } {
   read_db $stage_input
@@ -13,17 +54,7 @@ source [file dirname [info script]]/routing.tcl
 source [file dirname [info script]]/rows.tcl
 set_propagated_clock [all_clocks]
 
-# The incremental route uses the level's own global-route adjustments and
-# overflow allowance, as global routing did
-if { [info exists ::env(GLOBAL_ROUTE_ADJUSTMENTS)] } {
-  foreach {layers share} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layers $share
-  }
-}
-set incremental_args {}
-if { [info exists ::env(GLOBAL_ROUTE_ALLOW_CONGESTION)] && $::env(GLOBAL_ROUTE_ALLOW_CONGESTION) } {
-  lappend incremental_args -allow_congestion
-}
+set incremental_args [incremental_route_setup]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Sign-off reads the slow corner with 12% more wire capacitance than these
@@ -41,10 +72,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 # New and resized cells need room, so the fill goes while they are placed
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [cell_states]
 
 global_route -start_incremental
 
@@ -87,12 +115,7 @@ detailed_placement
 
 # Every net with a new, resized or moved cell is routed again
 set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name]
-       && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    continue
-  }
+foreach inst [changed_cells $before] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
