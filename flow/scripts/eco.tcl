@@ -2,23 +2,30 @@
 set ::clock_tree_built 1
 set stage_input $::env(WORK_HOME)/11_detail_route.odb
 
-# A level may instead run hold rounds (ECO_ROUNDS, each CORNER:MODE), each an
-# openroad session of its own with one corner loaded: with both, a generated
-# clock takes the slow corner's latency at the fast one too, and the repair
-# would chase misses that sign-off doesn't see. Each round reads its own
-# extraction, with the capacitance scaled as sign-off scales it.
+# A level may instead run repair rounds (ECO_ROUNDS, each CORNER:MODE:REPAIR
+# with setup or hold), each an openroad session of its own with one corner
+# loaded: with both, a generated clock takes the slow corner's latency at the
+# fast one too, and the repair would chase misses that sign-off doesn't see.
+# Each round reads an extraction of the database it starts from, with the
+# capacitance scaled as sign-off scales it.
 if { [info exists ::env(ECO_ROUNDS)] } {
   set odb $stage_input
   set constraints [file dirname $::env(SDC_FILE)]
+  set nominal $::env(WORK_HOME)/12_eco_nominal.spef
+  set extracted ""
   foreach round $::env(ECO_ROUNDS) {
-    lassign [split $round :] corner mode
-    set spef $::env(WORK_HOME)/12_eco_${corner}_$mode.spef
-    set ::env(EXTRACT_ODB) $odb
-    set ::env(EXTRACT_SPEF) $spef.nominal
-    exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) [file dirname [info script]]/extract.tcl \
-      >@ stdout 2>@ stderr
+    lassign [split $round :] corner mode repair
+    set name 12_eco_${corner}_${mode}_$repair
+    if { $extracted != $odb } {
+      set ::env(EXTRACT_ODB) $odb
+      set ::env(EXTRACT_SPEF) $nominal
+      exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) [file dirname [info script]]/extract.tcl \
+        >@ stdout 2>@ stderr
+      set extracted $odb
+    }
+    set spef $::env(WORK_HOME)/$name.spef
     set scale [dict get {slow 1.12 fast 0.88 typ 1} $corner]
-    set input [open $spef.nominal]
+    set input [open $nominal]
     set output [open $spef w]
     while { [gets $input line] >= 0 } {
       if { [regexp {^\*C_UNIT 1 PF} $line] } {
@@ -28,16 +35,24 @@ if { [info exists ::env(ECO_ROUNDS)] } {
     }
     close $input
     close $output
-    file delete $spef.nominal
 
     set ::env(ECO_CORNER) $corner
+    set ::env(ECO_REPAIR) $repair
     set ::env(ECO_SDC) $constraints/$::env(DESIGN_NAME).$mode.sdc
     set ::env(ECO_SPEF) $spef
     set ::env(ECO_INPUT) $odb
-    set ::env(ECO_OUTPUT) $::env(WORK_HOME)/12_eco_${corner}_$mode.odb
+    set ::env(ECO_OUTPUT) $::env(WORK_HOME)/$name.odb
     exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) [file dirname [info script]]/eco_round.tcl \
       >@ stdout 2>@ stderr
-    set odb $::env(ECO_OUTPUT)
+    file delete $spef
+    # A round that changed nothing leaves the extraction valid for the next
+    set file [open $::env(ECO_OUTPUT).cells]
+    set cells [string trim [read $file]]
+    close $file
+    if { $cells > 0 } {
+      set odb $::env(ECO_OUTPUT)
+    }
+    puts "ECO round $round: $cells cells"
   }
   file copy -force $odb $::env(WORK_HOME)/12_eco.odb
   exit

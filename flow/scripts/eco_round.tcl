@@ -1,5 +1,5 @@
-# One ECO round on a routed database: a repair at one corner under one mode's
-# constraints, then the nets it touched routed again
+# One ECO round on a routed database: a setup or hold repair at one corner
+# under one mode's constraints, then the nets it touched routed again
 set ::clock_tree_built 1
 set corner $::env(ECO_CORNER)
 define_corners $corner
@@ -13,10 +13,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source [file dirname [info script]]/routing.tcl
 source [file dirname [info script]]/rows.tcl
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reports $::env(WORK_HOME)/reports
 set_dont_use $::env(DONT_USE_CELLS)
 read_spef $::env(ECO_SPEF)
 set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_tns -max
 report_worst_slack -min
 report_tns -min
 
@@ -26,12 +29,53 @@ set incremental_args [incremental_route_setup]
 remove_fillers
 global_route -start_incremental
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint
+# Only moves that leave every old cell on its own nets: a removed buffer, a
+# swapped pin or a clone would leave routed wire on a net that lost a pin
+if { $::env(ECO_REPAIR) == "setup" } {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -match_cell_footprint \
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+} else {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint
+}
 
-# Only the new cells move while they are legalized: the others are locked
+# Drivers that the resizer can't mend
+# Some kit cells come in one size only (nand4, o21ai, a221oi), and the
+# resizer's rebuffering fails on routed nets. Where such a cell on a path
+# that still misses drives its net with an edge slower than 0.8 ns, a buffer
+# beside it takes over the whole net.
+if { $::env(ECO_REPAIR) == "setup" } {
+  set buffered 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
+                      -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] || [get_property $pin direction] != "output" } {
+        continue
+      }
+      set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if { $slew < 0.8 || [string match eco_drive_* [$inst getName]] } {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      lassign [$inst getLocation] x y
+      lassign [nearest_row_point $x $y] row_x row_y
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+        -location [list [expr { $row_x / double($dbu) }] [expr { $row_y / double($dbu) }]] \
+        -buffer_name eco_drive_buffer_$buffered -net_name eco_drive_$buffered
+      puts [format "%s: %.3f ns, buffered" [get_full_name $pin] $slew]
+      incr buffered
+    }
+  }
+  puts "Slow drivers buffered: $buffered"
+  report_worst_slack -max
+}
+
+# Only new and resized cells move while they are legalized: the others are locked
+set moving [changed_cells $before]
 set locked {}
 foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+  if { $inst ni $moving && [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -79,3 +123,6 @@ if { ![design_is_routed] } {
   error "nets are left unrouted"
 }
 write_db $::env(ECO_OUTPUT)
+set file [open $::env(ECO_OUTPUT).cells w]
+puts $file $cells
+close $file
