@@ -252,3 +252,25 @@ and hold at the fast corner with minimum RC. Area is the die.
      -
      -
      - ``2026-12-22-flat-timing.rst``
+   * - top, fitted wire model, shortened test clock string
+     - aa50575 (ECO with hold rounds only)
+     - ``bbv_top``
+     - sign-off, all but DRC
+     - -0.229 (sign-off, func)
+     - -0.33
+     - +0.052 (shift, fast)
+     - 0
+     - LVS clean; DRC stopped for the run below
+     - 2,193.60 x 2,282.28
+     - ``2026-12-22-top-wire-model-and-test-clock.rst``
+   * - top, setup ECO round
+     - f37ca8a
+     - ``bbv_top``
+     - sign-off
+     - +0.064 (sign-off, func)
+     - 0.00
+     - +0.052 (shift, fast)
+     - 0
+     - LVS clean; DRC running
+     - 2,193.60 x 2,282.28
+     - ``2026-12-22-top-wire-model-and-test-clock.rst``
