@@ -3,7 +3,9 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(FLOW_ROOT)/build
 override FLOW_BUILD := $(abspath $(FLOW_BUILD))
-NUM_CORES ?= 4
+# Placement and routing repeat exactly only at a fixed thread count. The
+# recorded runs use 8.
+NUM_CORES ?= 8
 
 ifeq ($(strip $(FLOW_HOME)),)
   $(error FLOW_HOME must point at the OpenROAD-flow-scripts flow folder)
