@@ -271,6 +271,17 @@ and hold at the fast corner with minimum RC. Area is the die.
      - 0.00
      - +0.052 (shift, fast)
      - 0
-     - LVS clean; DRC running
+     - LVS clean; DRC not finished
      - 2,193.60 x 2,282.28
      - ``2026-12-22-top-wire-model-and-test-clock.rst``
+   * - clean rebuild, sign-off
+     - 6ec81a8
+     - ``bbv_top``
+     - GDS, SIGNOFF PASS
+     - +0.064
+     - 0.00
+     - +0.052 (shift, fast)
+     - 0
+     - 0 (LVS and DRC clean)
+     - 2,193.60 x 2,282.28
+     - ``2026-12-22-clean-rebuild.rst``

@@ -11,39 +11,37 @@ clock.
 
 ![bbv_top routed](runs/bbv_top_routed.png)
 
-`bbv_sector` is signed off: `signoff run signoff/bbv_sector.toml` ends in
-SIGNOFF PASS at commit 508ce88 (`runs/2026-12-21-sector-route.rst`). The
-top is routed, with its GDS assembled from the four sector GDS and the two
-snapshot SRAMs (the picture above). Its whole sign-off run at commit
-f37ca8a passed every check but DRC, whose longest decks were still running
-when this README was written, so the design is not signed off. Top, flat
-and gate-level figures come from commit f37ca8a (flow) and its routed
-database, after the top's ECO rounds
-(`runs/2026-12-22-top-wire-model-and-test-clock.rst`).
+Both levels are signed off. From a clean build folder, `make` rebuilt the
+sector and the top from their sources to GDS at commit 6ec81a8 (8 threads),
+and `signoff run` then ended in SIGNOFF PASS on `bbv_sector` and on
+`bbv_top`, whose GDS holds the four sector GDS and the two snapshot SRAMs
+(the picture above). Flat timing, the IR split and the gate-level runs
+passed on the same build. Figures below come from that build unless a row
+names another commit (`runs/2026-12-22-clean-rebuild.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | maps judged | one every 72 cycles | 72.0 cycles a map | bench `workload` |
 | latency, last link word to veto | at most 33 cycles | 30 cycles | bench, every run |
-| MBIST, all 18 instances | at most 6,000 cycles | 5,154 cycles, 18 of 18 pass, also on the routed netlists of both levels | bench `mbist`; `runs/memory_test_report.rst`, `tb/gls` at f37ca8a |
+| MBIST, all 18 instances | at most 6,000 cycles | 5,154 cycles, 18 of 18 pass, also on the routed netlists of both levels | bench `mbist`; `runs/memory_test_report.rst`, `tb/gls` at 6ec81a8 |
 | size | about 82,000 cells, 18 SRAMs | 82,923 cells after synthesis (4 x 8,751 + 47,919), 18 SRAMs; 12,039 placed a sector | `runs/2026-12-21-first-synthesis.rst`, sector sign-off |
-| `bbv_sector` setup, all modes, slow corner, max RC | no violation | +0.130 ns (func, mbist); +26.3 ns (shift) | sector sign-off, 508ce88 |
-| `bbv_sector` hold, all modes, fast corner, min RC | no violation | +0.049 ns | sector sign-off, 508ce88 |
-| `bbv_sector` DRC, LVS, antennas, slew | clean | clean | sector sign-off, 508ce88 |
-| `bbv_sector` static IR drop | 2% (sector's share of 3%) | 0.17% | sector sign-off, 508ce88 |
-| `bbv_sector` clock | tree built, ports near the mean | latency 1.47 ns, skew 0.20 ns, port skew 0.04 ns | sector sign-off, 508ce88 |
-| `bbv_top` setup, slow corner, max RC | no violation | +0.064 ns in func and mbist (pair tests); +8.22 ns in shift | top sign-off, f37ca8a |
-| `bbv_top` hold, fast corner, min RC | no violation | +0.052 ns in shift (register port to snapshot read data); +0.072 ns in func and mbist | top sign-off, f37ca8a |
-| `bbv_top` slew, capacitance, fanout | Liberty limits, fanout 8 | pass | top sign-off, f37ca8a |
-| `bbv_top` routing, antennas, equivalence, crossings | clean | router markers 0, antennas clean, equiv and rtl pass, crossings pass | top sign-off, f37ca8a |
-| `bbv_top` DRC, LVS | clean | LVS clean; DRC running: the back, wells and four further deck parts found nothing so far | top sign-off, f37ca8a |
-| `bbv_top` static IR drop | 1% (top's share of 3%) | 0.28% on VDD, 0.25% on VSS; 0.45% with the sector's 0.17% of the 3% (summed by hand until `check-ir-split` reads the run's report) | top sign-off, f37ca8a |
-| flat timing across both levels, three modes | no violation | setup +0.064 ns (func, mbist), hold +0.009 ns (every mode, fast, on `scan_in[16]`); across the sector boundary setup +0.178 ns, hold +0.024 ns | `runs/2026-12-22-top-wire-model-and-test-clock.rst` |
-| top clock at the sectors | sector registers at the top's mean | 0.30 to 0.45 ns early at the slow corner in flat timing, inside the 0.5 ns allowed | flat timing, f37ca8a |
+| `bbv_sector` setup, all modes, slow corner, max RC | no violation | +0.130 ns (func, mbist); +26.3 ns (shift) | sector sign-off, 508ce88 and 6ec81a8 |
+| `bbv_sector` hold, all modes, fast corner, min RC | no violation | +0.049 ns | sector sign-off, 508ce88 and 6ec81a8 |
+| `bbv_sector` DRC, LVS, antennas, slew | clean | clean | sector sign-off, 508ce88 and 6ec81a8 |
+| `bbv_sector` static IR drop | 2% (sector's share of 3%) | 0.17% | sector sign-off, 508ce88 and 6ec81a8 |
+| `bbv_sector` clock | tree built, ports near the mean | latency 1.47 ns, skew 0.20 ns, port skew 0.04 ns | sector sign-off, 508ce88 and 6ec81a8 |
+| `bbv_top` setup, slow corner, max RC | no violation | +0.064 ns in func and mbist (pair tests); +8.22 ns in shift | top sign-off, 6ec81a8 |
+| `bbv_top` hold, fast corner, min RC | no violation | +0.052 ns in shift (register port to snapshot read data); +0.072 ns in func and mbist | top sign-off, 6ec81a8 |
+| `bbv_top` slew, capacitance, fanout | Liberty limits, fanout 8 | pass | top sign-off, 6ec81a8 |
+| `bbv_top` routing, antennas, equivalence, crossings | clean | router markers 0, antennas clean, equiv and rtl pass, crossings pass | top sign-off, 6ec81a8 |
+| `bbv_top` DRC, LVS | clean | clean | top sign-off, 6ec81a8 |
+| `bbv_top` static IR drop | 1% (top's share of 3%) | 0.28% on VDD, 0.25% on VSS; 0.456% with the sector's 0.172% of the 3% (`make check-ir-split`) | top sign-off, 6ec81a8 |
+| flat timing across both levels, three modes | no violation | setup +0.064 ns (func, mbist), hold +0.009 ns (every mode, fast, on `scan_in[16]`); across the sector boundary setup +0.178 ns, hold +0.024 ns | `runs/2026-12-22-clean-rebuild.rst` |
+| top clock at the sectors | sector registers at the top's mean | 0.30 to 0.45 ns early at the slow corner in flat timing, inside the 0.5 ns allowed | flat timing, 6ec81a8 |
 | partition starting utilization | 54% | 54.0% | sector floorplan |
 | outline | about 1.5 times as tall as wide | 2,193.60 x 2,282.28 um, 1.04 | top floorplan, e4949fe |
 | channels between partitions | at most 40 um | 30 um | top floorplan |
-| scan chains | 4 a partition and 4 at the top, within 10% | 20 chains of 502 to 504 flops (0.4%), shifted on the routed netlists of both levels | `tb/gls`, f37ca8a |
+| scan chains | 4 a partition and 4 at the top, within 10% | 20 chains of 502 to 504 flops (0.4%), shifted on the routed netlists of both levels | `tb/gls`, 6ec81a8 |
 | coverage | 90% of lines and branches | top 99.3% lines, 99.1% branches; sector 99.5%, 99.0% | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7%, 75%; sector 90%, 95% | `runs/2026-12-21-mutants.rst` |
 
@@ -55,22 +53,20 @@ and generated cases; the RTL of both levels at full size with
 self-checking bench (eleven runs) with coverage and mutants above their
 bars; constraints per mode and level; the flow from synthesis to GDS at both
 levels, with the top's ECO rounds, the hand-off views and `make signoff`;
-`bbv_sector` signed off; the top's timing, electrical, routing, antenna,
-LVS and IR checks; flat timing in all three modes at both corners; the scan
+both levels signed off, with the IR split; flat timing in all three modes at both corners; the scan
 shift, four-state and MBIST runs with the memory-test report on the routed
 netlists of both levels.
 
 Open (the misses with their figures in `signoff/pending`):
-- the top's DRC, which was still running when this README was written;
-- the IR split script, which reads the top's report of that run;
 - the outline: 1.04 times as tall as wide, not about 1.5. With the height
   set by the stack no width reaches 1.5 (`doc/design_review.rst`, row 15);
+- the kit's antenna deck with diode credit removed, which the sign-off
+  command does not run, reports 66 markers on the top (Metal3 to TopMetal2),
+  cumulative ratios 200.1 to 246.9 against 200, none counted with a diode;
 - two findings that wait for an ECO after the freeze (`doc/spec.rst`).
 
-The top's stages from the tree on were run by hand with the committed
-scripts at fixed thread counts (8, and 12 for detailed routing), in a work
-folder of their own, and the results copied into `build/bbv_top`. A `make`
-run at another thread count can place and route differently.
+`make signoff` was not run as one command. Its steps were run one by one on
+the rebuilt folder, all but the top's hand-off views.
 
 ## Using it
 
