@@ -41,8 +41,9 @@ no error), which is not part of the repository.
        after an acknowledge but before the request falls makes the core
        perform the access twice.
      - high
-     - Each domain's reset state is synchronized into the other. The core
-       takes a request only after seeing it low, and acknowledges only an
+     - The core's reset state is synchronized into the register port's
+       domain, and a register-port reset clears the request, which the core
+       sees fall. The core takes a request only after seeing it low, and acknowledges only an
        access whose request is still up. The register side starts a request
        only after seeing the acknowledge low. Holding registers have no
        reset.

@@ -298,7 +298,8 @@ Resets
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Each is
 asserted asynchronously and released through a synchronizer of its own
-domain, and each domain's reset state is synchronized into the other.
+domain. The core's reset state is synchronized into the register port's
+domain, and a register-port reset reaches the core as the request falling.
 
 - A core reset alone returns every core register to its reset value, clears
   run enable, discards any map in the pipeline and leaves the contents of the

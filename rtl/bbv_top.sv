@@ -43,7 +43,6 @@ module bbv_top (
   logic                   port_clk;
   logic                   port_rst_n;
   logic                   core_reset_at_port_n;
-  logic                   port_reset_at_core_n;
 
   logic [3:0]             edge_next_valid;
   logic [3:0][3:0]        edge_next_row;
@@ -141,20 +140,14 @@ module bbv_top (
     .rst_out_n (port_rst_n)
   );
 
-  // Each domain's reset is caught asynchronously in the other, so the port sees
-  // even a two-cycle core reset pulse.
+  // The core reset is caught asynchronously at the port, so the port sees even a
+  // two-cycle core reset pulse. A port reset reaches the core as its request
+  // falling, since the request register is cleared with the port.
   reset_sync u_core_reset_at_port (
     .clk       (port_clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
     .rst_out_n (core_reset_at_port_n)
-  );
-
-  reset_sync u_port_reset_at_core (
-    .clk       (clk),
-    .rst_in_n  (reg_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (port_reset_at_core_n)
   );
 
   // Sectors
@@ -330,7 +323,6 @@ module bbv_top (
     .reg_rdata            (reg_rdata),
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .port_reset_at_core_n (port_reset_at_core_n),
     .access_start         (access_start),
     .access_write         (access_write),
     .access_addr          (access_addr),

@@ -46,9 +46,7 @@ module sector_edge_xchg (
   function automatic logic [1:0] row_mod3(input logic [3:0] row);
     logic [2:0] sum;
     sum = 3'(row[3:2]) + 3'(row[1:0]);
-    if (sum >= 3'd6) begin
-      row_mod3 = 2'(sum - 3'd6);
-    end else if (sum >= 3'd3) begin
+    if (sum >= 3'd3) begin
       row_mod3 = 2'(sum - 3'd3);
     end else begin
       row_mod3 = 2'(sum);

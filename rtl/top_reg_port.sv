@@ -1,9 +1,10 @@
 // Register port, from the register-port clock into the core clock.
 // The port side takes the host's request, copies address and data into holding
 // registers and raises a request to the core, which copies them again when it
-// accepts. Request and acknowledge are four-phase through two-flop synchronizers,
-// and each side also sees the other's reset, so that an access is performed at
-// most once and acknowledged only when performed or ended by a core reset.
+// accepts. Request and acknowledge are four-phase through two-flop synchronizers.
+// The port side also sees the core's reset, and a port reset clears the request,
+// so that an access is performed at most once and acknowledged only when
+// performed or ended by a core reset.
 module top_reg_port (
   input  logic        port_clk,
   input  logic        port_rst_n,
@@ -17,7 +18,6 @@ module top_reg_port (
 
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        port_reset_at_core_n,
   output logic        access_start,
   output logic        access_write,
   output logic [11:0] access_addr,
@@ -56,7 +56,6 @@ module top_reg_port (
   core_state_t core_state;
   logic [1:0]  core_settle;
   logic        request_sync;
-  logic        port_running;
   logic        request_low;
   logic        request_low_seen;
   logic        request_dropped;
@@ -164,16 +163,16 @@ module top_reg_port (
 
   // Core side
 
-  sync_2ff #(.WIDTH(2)) u_core_sync (
+  sync_2ff #(.WIDTH(1)) u_core_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({port_request, port_reset_at_core_n}),
-    .q     ({request_sync, port_running})
+    .d     (port_request),
+    .q     (request_sync)
   );
 
   // The request synchronizer reads low out of reset, which is no sign that the
   // port withdrew its request, so we count a low request only after two samples.
-  assign request_low = !request_sync || !port_running;
+  assign request_low = !request_sync;
   assign accept = core_state == CORE_IDLE && !request_low && request_low_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -78,7 +78,7 @@ set_output_delay {*}$port_outside -max 20.0 $port_outputs
 # Their arrival at the clock edge only marks them as driven, and the bound below replaces it.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_input_delay 0.0 -clock port_clk [get_ports reg_rst_n]
-# Both resets assert asynchronously, in their own domain and in the other, and only their release is timed,
+# Both resets assert asynchronously, rst_n in both domains and reg_rst_n in its own, and only their release is timed,
 # through the synchronizers. The assertion needs no more than a bound, so we give it two core periods.
 set_max_delay 15.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # An asynchronous assertion has no hold relation to either clock.
