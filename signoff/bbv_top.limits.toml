@@ -67,3 +67,11 @@ max = 33
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max = 6000
+
+# Outline at the specification's utilization: the four sectors at 54% with
+# their halos, the top's standard cells at 54% and the snapshot SRAMs with
+# halos, in a rectangle 1.5 times as tall as it is wide whose width leaves
+# room for the stack on the west.
+[[goal]]
+figure = "die_area_um2"
+max = 4500000
