@@ -19,14 +19,20 @@ name = "mbist"
 sdc = ["flow/constraints/bbv_sector.mbist.sdc"]
 
 # Partition port budgets: 2.0 ns beside the inputs and 1.5 ns beside the
-# outputs of each cross-level path; 0.15 ns at least from a register elsewhere
+# outputs of each cross-level path. The minimum is what the driving side
+# gives at the fast corner: a neighbour's output register and buffer, or a
+# top register's clock-to-Q less 0.03 ns.
 [[timing.port]]
 name = ["link_data*", "link_valid", "link_start"]
 input_ns = [0.0, 3.3]
 
 [[timing.port]]
-name = ["edge_prev_in_*", "edge_next_in_*", "run_enable", "threshold*", "cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*", "bist_start"]
+name = ["edge_prev_in_*", "edge_next_in_*"]
 input_ns = [0.15, 5.5]
+
+[[timing.port]]
+name = ["run_enable", "threshold*", "cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*", "bist_start"]
+input_ns = [0.08, 5.5]
 
 [[timing.port]]
 name = ["edge_prev_out_*", "edge_next_out_*", "map_start", "map_end", "clus_*", "cfg_ack", "cfg_rdata*", "bist_done", "bist_fail"]

@@ -46,8 +46,11 @@ set_output_delay {*}$outside -min 0.0 $edge_outputs
 set_output_delay {*}$outside -max 6.0 $edge_outputs
 
 # Settings, configuration bus and BIST control from the top
+# These come straight from the top's registers, whose fast-corner clock-to-Q at
+# a light load is about 0.113 ns. The minimum keeps 0.03 ns of that for a
+# driving register clocked ahead of the top's mean arrival.
 set control_inputs [get_ports {run_enable threshold* cfg_req cfg_write cfg_addr* cfg_wdata* bist_start}]
-set_input_delay {*}$outside -min 0.15 $control_inputs
+set_input_delay {*}$outside -min 0.08 $control_inputs
 set_input_delay {*}$outside -max 5.5 $control_inputs
 
 # Clusters, map pulses, configuration answers and BIST results to the top
