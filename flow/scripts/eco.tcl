@@ -151,7 +151,20 @@ global_route -end_incremental {*}$incremental_args -congestion_report_file $repo
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 check_placement
 global_connect
-detailed_route -output_drc $reports/12_route_drc.rpt -verbose 1
+set route_args [list -output_drc $reports/12_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted nets can break antenna rules that the routed database met:
+# diodes and another routing pass, a few rounds
+set round 0
+while { [check_antennas -report_file $reports/12_antennas_$round.rpt] && $round < 3 } {
+  remove_fillers
+  repair_antennas sg13g2_antennanp
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+  global_connect
+  detailed_route {*}$route_args
+  incr round
+}
 check_antennas -report_file $reports/12_antennas.rpt
 if { ![design_is_routed] } {
   error "nets are left unrouted"
