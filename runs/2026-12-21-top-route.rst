@@ -67,7 +67,7 @@ and nets that found no room there crossed the sectors, whose abstracts block
 Metal1 to Metal5: a net from the east strip at y = 1,106 um to the south band
 at y = 138 um was routed straight over ``u_sector2``. This is no local hot
 spot. The top's 47,900 cells, most of them the pair tests that read all
-twelve clusters, sit in about 1.6 mm2 beside the stack, and with Metal2 and
+sixteen clusters, sit in about 1.6 mm2 beside the stack, and with Metal2 and
 Metal3 held back for pin access (adjustments of 0.65 and 0.5) the strip has
 less wiring room than its logic needs.
 
