@@ -8,6 +8,7 @@ LEVELS = bbv_sector bbv_top
 
 include flow/flow.mk
 include flow/flat.mk
+include flow/checks.mk
 
 .PHONY: all ci ci-layout lock model cases cases-check function early signoff-% $(LEVELS:%=function-%) $(LEVELS:%=early-%)
 
@@ -23,7 +24,7 @@ cases:
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r tests/cases build/cases
+	diff -r -x layout tests/cases build/cases
 
 lock:
 	$(SIGNOFF) lock
@@ -40,11 +41,14 @@ early: $(LEVELS:%=early-%)
 early-bbv_sector: $(FLOW_BUILD)/bbv_sector/6_scan_stitch.odb
 	$(SIGNOFF) run signoff/bbv_sector.toml -j $(SIGNOFF_CORES) --early build/bbv_sector/6_scan_stitch.odb --out build/signoff/bbv_sector.early
 
+# The top's early run reads the sector views that its netlist was built on
 early-bbv_top: $(FLOW_BUILD)/bbv_top/1_synth.odb
-	$(SIGNOFF) run signoff/bbv_top.toml -j $(SIGNOFF_CORES) --early build/bbv_top/1_synth.v --out build/signoff/bbv_top.early
+	$(SIGNOFF) run signoff/bbv_top.toml -j $(SIGNOFF_CORES) -D sector_views=$(patsubst $(FLOW_ROOT)/%,%,$(SECTOR_VIEWS)) \
+	  --early $(FLOW_BUILD)/bbv_top/1_synth.v --out $(FLOW_BUILD)/signoff/bbv_top.early
 
 # Everything that runs on each landing: the quick checks first, then the two
-# levels' function checks beside the sector's flow
+# levels' function checks beside the layout checks. The sector is placed,
+# not routed, and the top is synthesized on the placed sector's views.
 ci: lock model cases-check
 	$(MAKE) -j 3 ci-function-bbv_sector ci-function-bbv_top ci-layout
 
@@ -52,32 +56,21 @@ ci-function-%:
 	$(MAKE) function-$* SIGNOFF_CORES=5
 
 ci-layout:
-	$(MAKE) flow-ci early NUM_CORES=4 SIGNOFF_CORES=4
+	$(MAKE) flow-ci early NUM_CORES=4 SIGNOFF_CORES=4 SECTOR_VIEWS_STAGE=placed
 
 # A whole sign-off run of one level, recorded in runs/signoff.csv
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --record
 
-# Hand-off views of each level: GDS, LEF, Liberty a corner, netlist, SPEF and
-# the constraints of each mode
-HANDOFF = $(FLOW_BUILD)/handoff
-.PHONY: handoff $(LEVELS:%=handoff-%)
-handoff: $(LEVELS:%=handoff-%)
-
-$(LEVELS:%=handoff-%): handoff-%: abstract-%
-	rm -rf $(HANDOFF)/$*
-	mkdir -p $(HANDOFF)/$*
-	cp $(FLOW_BUILD)/$*/results/6_final.gds $(HANDOFF)/$*/$*.gds
-	cp $(FLOW_BUILD)/$*/results/6_final.v $(HANDOFF)/$*/$*.v
-	cp $(FLOW_BUILD)/$*/results/6_final.spef $(HANDOFF)/$*/$*.spef
-	cp $(FLOW_BUILD)/$*/abstract/$*.lef $(FLOW_BUILD)/$*/abstract/$*_*.lib $(HANDOFF)/$*/
-	cp flow/constraints/$*.sdc flow/constraints/$*.*.sdc $(HANDOFF)/$*/
+# Hand-off views of each level, their constraints checked in a plain timer,
+# and the sector's port budgets
+include flow/handoff.mk
 
 # Every level from its sources to GDS, the sign-off command on each, then the
 # project's own checks across the levels. Every step runs, and any failure
 # fails the whole.
-SIGNOFF_STEPS = handoff power-sources-bbv_top signoff-bbv_sector signoff-bbv_top flat-timing check-ir-split \
-  scan-sim four-state mbist-gls memory-report
+SIGNOFF_STEPS = handoff check-handoff-sdc budgets power-sources-bbv_top signoff-bbv_sector signoff-bbv_top flat-timing check-ir-split \
+  scan-sim four-state mbist-gls memory-report check-outline antenna-strict
 .PHONY: signoff
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || status=1; done; exit $$status

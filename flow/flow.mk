@@ -15,7 +15,7 @@ endif
 # steps share scratch files, so it runs one job at a time even under make -j.
 flow_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
-  FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
+  FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) $(flow_orfs_vars_$(1))
 
 # Stamps hold a hash of a stage's input contents. A stamp is rewritten only
 # when the hash changes, so a stage reruns on new content, never on new dates.
@@ -37,7 +37,18 @@ override SECTOR_RTL := $(abspath $(SECTOR_RTL))
 override TOP_RTL := $(abspath $(TOP_RTL))
 override SECTOR_SDC := $(abspath $(SECTOR_SDC))
 override TOP_SDC := $(abspath $(TOP_SDC))
-SECTOR_VIEWS = $(FLOW_BUILD)/bbv_sector/abstract
+
+# The sector's views that the top is built on. Sign-off builds read those of
+# the routed sector. CI's early checks of the top read views of the placed
+# sector (SECTOR_VIEWS_STAGE=placed), so that they need no routed sector.
+SECTOR_VIEWS_STAGE ?= routed
+sector_views_folder_routed = abstract
+sector_views_folder_placed = abstract_placed
+ifeq ($(sector_views_folder_$(SECTOR_VIEWS_STAGE)),)
+  $(error SECTOR_VIEWS_STAGE must be routed or placed)
+endif
+SECTOR_VIEWS = $(FLOW_BUILD)/bbv_sector/$(sector_views_folder_$(SECTOR_VIEWS_STAGE))
+flow_orfs_vars_bbv_top = SECTOR_VIEWS=$(SECTOR_VIEWS)
 
 flow_rtl_bbv_sector = $(SECTOR_RTL)
 flow_rtl_bbv_top = $(TOP_RTL)
@@ -49,7 +60,7 @@ flow_sdc_files = $(flow_sdc_$(1)) $(wildcard $(dir $(flow_sdc_$(1)))$(1).sdc)
 # whenever the sector reruns
 flow_extra_bbv_sector =
 flow_extra_bbv_top = $(addprefix $(SECTOR_VIEWS)/,bbv_sector.lef bbv_sector_slow.lib bbv_sector_fast.lib \
-  bbv_sector.scan)
+  bbv_sector_typ.lib bbv_sector.scan)
 
 .PHONY: FORCE
 FORCE:
@@ -156,24 +167,39 @@ endef
 
 $(foreach level,bbv_sector bbv_top,$(eval $(call flow_level_rules,$(level))))
 
-# Views of a routed level: LEF, and one Liberty view a corner, each written
-# in a session of its own so that no corner sees another's delays. The top
-# is built on the sector's.
+# Views of a level: LEF, and one Liberty view a corner, each written in a
+# session of its own so that no corner sees another's delays. Arguments:
+# level, views folder, stage database, the target that builds it. The top is
+# built on the sector's.
 define flow_abstract_rules
-$(FLOW_BUILD)/$(1)/abstract/abstract.sum: FORCE | $(call flow_results,$(1))/6_final.gds
-	@$$(call flow_stamp,$(call flow_results,$(1))/6_final.sum $(FLOW_SCRIPTS)/abstract.tcl \
+$(FLOW_BUILD)/$(1)/$(2)/abstract.sum: FORCE | $(4)
+	@$$(call flow_stamp,$(FLOW_BUILD)/$(1)/$(3).sum $(FLOW_SCRIPTS)/abstract.tcl \
 	  $(FLOW_COMMON),$$@)
 
-$(FLOW_BUILD)/$(1)/abstract/abstract.done: $(FLOW_BUILD)/$(1)/abstract/abstract.sum
+$(FLOW_BUILD)/$(1)/$(2)/abstract.done: $(FLOW_BUILD)/$(1)/$(2)/abstract.sum
 	$(foreach corner,slow fast typ,$(call flow_orfs,$(1)) SDC_FILE=$(flow_sdc_$(1)) \
-	  RUN_LOG_NAME_STEM=abstract_$(corner) RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl ABSTRACT_CORNER=$(corner) run && ) true
+	  RUN_LOG_NAME_STEM=$(2)_$(corner) RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl ABSTRACT_CORNER=$(corner) \
+	  ABSTRACT_STAGE=$(3) ABSTRACT_VIEWS=$(FLOW_BUILD)/$(1)/$(2) run && ) true
 	touch $$@
-
-.PHONY: abstract-$(1)
-abstract-$(1): $(FLOW_BUILD)/$(1)/abstract/abstract.done
 endef
 
-$(foreach level,bbv_sector bbv_top,$(eval $(call flow_abstract_rules,$(level))))
+$(foreach level,bbv_sector bbv_top,$(eval $(call flow_abstract_rules,$(level),abstract,results/6_final,\
+  $(call flow_results,$(level))/6_final.gds)))
+$(eval $(call flow_abstract_rules,bbv_sector,abstract_placed,7_detail_place,$(FLOW_BUILD)/bbv_sector/7_detail_place.odb))
+
+.PHONY: abstract-bbv_sector abstract-bbv_top abstract-placed-bbv_sector
+abstract-bbv_sector: $(FLOW_BUILD)/bbv_sector/abstract/abstract.done
+abstract-bbv_top: $(FLOW_BUILD)/bbv_top/abstract/abstract.done
+abstract-placed-bbv_sector: $(FLOW_BUILD)/bbv_sector/abstract_placed/abstract.done
+
+# The placed views' timing is an estimate, so the top is taken no further
+# than its scan stage on them
+ifeq ($(SECTOR_VIEWS_STAGE),placed)
+$(FLOW_BUILD)/bbv_top/4_pdn.sum: flow-placed-views-limit
+endif
+.PHONY: flow-placed-views-limit
+flow-placed-views-limit:
+	@echo "bbv_top: the sector's placed views serve the top up to its scan stage only" >&2; exit 1
 
 # The top's supply feed points for sign-off, from its routed grid. The
 # configuration includes a committed copy, which sign-off compares with this.

@@ -3,6 +3,11 @@ design = "design.json"
 # About seven times the sector's die, four sectors' GDS inside
 patience = 3
 
+# The sector's views: those of the routed sector, or of the placed one for
+# an early run
+[vars]
+sector_views = "build/bbv_sector/abstract"
+
 [files]
 synth = "build/bbv_top/1_synth.v"
 odb = "build/bbv_top/results/6_final.odb"
@@ -77,9 +82,9 @@ output_ns = [0.0, 10.0]
 
 [[macro]]
 name = "bbv_sector"
-lef = "build/bbv_sector/abstract/bbv_sector.lef"
+lef = "$sector_views/bbv_sector.lef"
 gds = "build/bbv_sector/results/6_final.gds"
-lib = { slow = "build/bbv_sector/abstract/bbv_sector_slow.lib", typical = "build/bbv_sector/abstract/bbv_sector_typ.lib", fast = "build/bbv_sector/abstract/bbv_sector_fast.lib" }
+lib = { slow = "$sector_views/bbv_sector_slow.lib", typical = "$sector_views/bbv_sector_typ.lib", fast = "$sector_views/bbv_sector_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -112,7 +117,7 @@ reason = "held while the acknowledge is high, and taken by the port side only on
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-reason = "each reset asserts asynchronously and is released through a reset synchronizer in each domain"
+reason = "each reset asserts asynchronously and is released through a reset synchronizer in each domain that it resets"
 
 # The supply feed points are written from the routed grid
 [[rebuilt]]

@@ -1,19 +1,34 @@
-# Views of a routed level, one corner a session: with several corners
-# loaded, the fast view would get the slow corner's clock-to-output
+# Views of a level, one corner a session: with several corners loaded, the
+# fast view would get the slow corner's clock-to-output
 set ::env(CORNERS) $::env(ABSTRACT_CORNER)
-set ::clock_tree_built 1
-set stage_input $::env(WORK_HOME)/results/6_final.odb
+set stage results/6_final
+if { [info exists ::env(ABSTRACT_STAGE)] } {
+  set stage $::env(ABSTRACT_STAGE)
+}
+set routed [expr { $stage == "results/6_final" }]
+set ::clock_tree_built $routed
+set stage_input $::env(WORK_HOME)/$stage.odb
 source [file dirname [info script]]/load.tcl
-set_propagated_clock [all_clocks]
-read_spef $::env(WORK_HOME)/results/6_final.spef
+
+# The routed views come from the extraction with the kit's nominal rules, so
+# the slow and fast views carry nominal wire parasitics. Views of the placed
+# level serve only the top's early checks, and their timing is an estimate
+# with ideal clocks and placement parasitics.
+set design $::env(DESIGN_NAME)
+if { $routed } {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(WORK_HOME)/results/6_final.spef
+  set note "routed $design, extracted with nominal rules"
+} else {
+  estimate_parasitics -placement
+  set note "placed $design, ideal clocks and placement parasitics, for early checks only"
+}
 
 set views $::env(WORK_HOME)/abstract
+if { [info exists ::env(ABSTRACT_VIEWS)] } {
+  set views $::env(ABSTRACT_VIEWS)
+}
 file mkdir $views
-
-# The views come from the routed level and its extraction with the kit's
-# nominal rules, so the slow and fast views carry nominal wire parasitics
-set design $::env(DESIGN_NAME)
-set note "routed $design, extracted with nominal rules"
 
 # The timing model must not carry the input driver into every arc
 set_drive 0 [all_inputs]
