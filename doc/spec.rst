@@ -25,7 +25,7 @@ the map is written into three two-port banks, scanned by a 3x3 window two
 cells a cycle, and every seed becomes a cluster: a 3x3 energy sum and a lab
 theta code, then a lookup that gives the centre-of-mass theta, an energy
 scale and a region. The sorter keeps the highest clusters of the map and
-sends them to the top at map end. The top registers all 12 clusters, tests
+sends them to the top at map end. The top registers all 16 clusters, tests
 every cross-sector pair, reduces the matches into four topology classes,
 prescales each class and drives the veto word and cluster summary out of
 the east edge.
@@ -299,7 +299,8 @@ the register port through two-flop synchronizers, with address, write data
 and read data held stable and qualified by them, the two reset
 synchronizers, and the core's reset state seen by the register port through
 a synchronizer that the core reset clears asynchronously, so that even a
-two-cycle reset pulse is seen.
+two-cycle reset pulse is seen. A register-port reset clears the port's
+request register, and the core sees it as the request falling.
 
 Clock trees are built at each level with leaves of at most eight sinks and
 repeaters every 100 um, since the kit's fanout limit of 8 binds clock nets
@@ -350,51 +351,78 @@ buffers and BIST nets. Power is a Metal5 horizontal grid, which also
 crosses the macros' Metal4 supply pins, and TopMetal1 vertical straps that
 are the block's supply pins. Signals use Metal2 to Metal5.
 
-``bbv_top`` (first estimate about 2,020 x 3,030 um, 1.5 times as tall as
-wide). Sectors 0 to 3 are stacked north to south along the west side with
-30 um channels, a 30 um channel north of sector 0 and south of sector 3 for
-the wrap route, and a 30 um west margin for the link input buffers. The
-east strip holds the pair matcher at mid-height, where the 12 cluster buses
-converge, and the veto and summary output registers. A south band holds
-both snapshot SRAMs mirrored with pins facing north, the register port, the
-MBIST sequencer and the reset synchronizers. TopMetal2 horizontal straps
-cover the die and join the sectors' TopMetal1 pins. In the top's own
-regions TopMetal1 vertical straps take the supply down to the Metal1 rails.
-Signals route up to TopMetal1.
+``bbv_top`` is 1.5 times as tall as it is wide. Sectors 0 to 3 are stacked
+north to south along the west side from the north edge, with 30 um
+channels between them, a 30 um channel north of sector 0 and south of
+sector 3 for the wrap route, and a 30 um west margin for the link input
+buffers. East of the stack an east strip carries the cluster buses, the
+configuration buses and the wrap south and north. Below the stack a south
+band, as wide as the die, holds the top's logic:
 
-Derived sizes. The sector's core width is set by banks 0 and 1 side by side
-plus a 50 um gap at the east end for the edge-exchange pins, 1,486 um. Its
-height follows from the starting utilization of 54%, standard-cell area after
-scan replacement over the core less the macros and their halos::
+- the pair matcher across the east of the band, under the strip, where
+  the sixteen cluster buses arrive. The clusters are registered there on
+  arrival, so each bus is one register-to-register path from a sector's east
+  edge (up to about 2.6 mm, from sector 0) and the pair tests read their
+  clusters from registers beside them;
+- the class reduction, the prescale counters and the veto and summary
+  output registers at the band's east end. Their pins are on the east edge
+  within 200 um below and 100 um above the band's top, with ``clk`` and
+  ``rst_n``;
+- the snapshot logger between the matcher and the two snapshot SRAMs, which
+  sit on the south edge at the east end, mirrored (MX) with pins facing
+  north;
+- the register port, the top registers, the MBIST sequencer and the reset
+  synchronizers at the band's west end, beside the south pins, which take
+  the south edge west of the SRAMs.
 
-    core height = (cell area / 0.54 + macro and halo area) / core width
-                = (172,865 / 0.54 + 373,464) / 1,486.08 = 466.7 um
+The matcher's 96 pair tests read one cluster of a lower-numbered sector and
+the bounds of one cluster of a higher-numbered sector (64 bits a cluster).
+Each cluster's fields reach up to 12 pair tests and each set of bounds up to
+12, so the tests of one sector pair form a block where two buses meet. The
+floorplan holds each cluster's input registers in place for global
+placement, in a row along the top of the band that is 1,200 um wide, sector
+3's clusters farthest west and sector 0's farthest east. Every bus then
+comes down the strip and turns west without crossing another, and the pair
+tests of two sectors settle between and below their clusters' registers,
+where the two buses meet. The strip carries a soft blockage, so global
+placement keeps the band's logic out of it while repair may still put
+repeaters there.
 
-rounded up to whole rows, 468.72 um, so the sector die is 1,495.68 x 476.28
-um. The sector is shorter than the plan's 660 um because it has about 8,800
-cells rather than 16,000. The top die is 2,193.60 x 2,282.28 um: the stack is
-4 x 476.28 um of sectors with five 30 um channels, the south band holds the
-snapshot SRAMs, and the east strip is 668 um wide for the top's 47,900
-cells. The top's width comes from its own starting utilization, 0.30, the
-same formula over the core less the sectors, the SRAMs and their halos. At
-0.38 the strip was 497 um wide and global routing ended with 73,324
-overflows, because the pair tests read all twelve clusters and need wiring
-room more than cell room (``runs/2026-12-21-top-route.rst``). At the
-sectors' 54% the top would be 1,833.6 um wide.
+TopMetal2 horizontal straps cover the die and join the sectors' TopMetal1
+pins. In the top's own regions TopMetal1 vertical straps take the supply
+down to the Metal1 rails. Signals route up to TopMetal1.
 
-The top is therefore only 1.04 times as tall as it is wide, against the
-1.5 that the requirements ask for. A taller die would leave most of the
-stack's height empty, and the strip beside it must stay wide to route, so
-the outline stays open.
+Derived sizes. The top's die is set by the ratio and by the top's own
+starting utilization u, standard-cell area after scan replacement over the
+rows, which are the core less the sectors, the SRAMs and their halos. With
+a die w wide and 1.5 w tall and core margins of 4.8 um and 3.78 um::
+
+    (w - 9.6) (1.5 w - 7.56) = cell area / u + sectors + SRAMs
+    sectors = 4 x 1,505.68 x 486.28 = 2,928,770 um2  (5 um halos)
+    SRAMs   = 2 x 794.48 x 123.78   =   196,682 um2  (halos, none on the south edge)
+
+The specification's 54% would give a die of 4.15 mm2 with a strip of 135
+um. The strip must carry about 816 vertical wires past the bottom of the
+stack (four cluster buses of 125 bits, four configuration read buses and
+their handshakes, the broadcast settings and configuration write bus, scan,
+clock, reset and the wrap), and Metal2, Metal4 and TopMetal1 give about 3.2
+tracks a micron there after the global-route adjustments, so at about 80%
+use the strip needs 300 um. The band's rows must also hold almost all of the
+top's cells, since the strip, the channels and the west margin take none,
+and at u = 0.42 (the area goal of 4.5 mm2, a strip of 193 um and a band of
+537 um) the band alone would be 77% full. The die is therefore set by the
+strip: MIN_STRIP_WIDTH = 300 gives 1,835.52 x 2,753.52 um (5.054 mm2), a
+band of 698 um and the band's rows at about 52%. The attempts at the area
+goal are in ``runs/2026-12-22-top-outline.rst``.
+
+The wrap from sector 3 to sector 0 runs from the channel south of sector 3
+up the east strip to the north channel, about 2.3 mm, with repeaters but no
+register, so all four exchanges keep the same depth.
 
 The sector's Metal5 straps run only over the SRAMs, where they cross the
 macros' Metal4 supply columns. Over the logic they would run parallel to the
 Metal1 rails without touching them, so there the TopMetal1 straps take the
 supply straight down to the rails.
-
-The wrap from sector 3 to sector 0 runs from the channel south of sector 3
-up the east strip to the north channel, about 2.8 mm, with repeaters but no
-register, so all four exchanges keep the same depth.
 
 The IR-drop limit of 3% is shared as 2% inside a sector and 1% in the top,
 measured from TopMetal2 feed points at the die edge.
@@ -411,20 +439,20 @@ the 225 ps uncertainty an input has 1.775 ns from pin to capture and an
 output 1.275 ns from clock to pin. At the slow corner a clock-to-Q is about
 0.3 ns, a ``sg13g2_buf_4`` 0.13 to 0.18 ns and a setup about 0.35 ns, and the
 input side also carries the hold buffers of its port registers. The longest
-top route, the 2.8 mm wrap from sector 3 to sector 0, takes about 1.4 ns with
-``sg13g2_buf_8`` repeaters every 400 um, which leaves about 2.6 ns for clock
-arrival differences between the sectors.
+top routes, the cluster bus from sector 0 to the matcher (about 2.6 mm) and
+the wrap from sector 3 to sector 0 (about 2.3 mm), take about 1.3 ns with
+``sg13g2_buf_8`` repeaters every 400 um, which leaves about 2.8 ns for clock
+arrival differences between the sectors and the top.
 
-An input that comes from a register in another partition or in the top has
-a minimum delay of 0.15 ns. The edge inputs come from a neighbour's output
-register through its output buffer, at least 0.118 ns of clock-to-Q plus the
-buffer. The settings, the configuration bus and ``bist_start`` come straight
-from the top's registers, whose fast-corner clock-to-Q at a light load is
-about 0.113 ns, so for them the figure holds only with about 0.035 ns of top
-wire and buffering. The sector's worst input hold slack at the fast corner
-is 0.171 ns, and flat timing checks these paths across the boundary. The links
-come from the top's pins through one buffer and keep a minimum of 0, as at
-the top.
+The minimum input delays are what the driving side gives at the fast
+corner. The edge inputs come from a neighbour's output register through its
+output buffer, at least 0.118 ns of clock-to-Q plus the buffer, so they get
+0.15 ns. The settings, the configuration bus and ``bist_start`` come
+straight from the top's registers, whose fast-corner clock-to-Q at a light
+load is about 0.113 ns. They get 0.08 ns, which keeps a margin of 0.03 ns
+for a driving register clocked ahead of the top's mean arrival. Flat timing
+checks these paths across the boundary. The links come from the top's pins
+through one buffer and keep a minimum of 0, as at the top.
 
 .. list-table::
    :header-rows: 1
@@ -437,11 +465,15 @@ the top.
      - in
      - 0.0 / 3.3
      - the top's 2.8 ns plus 0.5 ns for its input buffer in the west margin
-   * - ``edge_*_in_*``, ``run_enable``, ``threshold``, ``cfg_req``,
-       ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``bist_start``
+   * - ``edge_*_in_*``
      - in
      - 0.15 / 5.5
      - 7.5 - 2.0
+   * - ``run_enable``, ``threshold``, ``cfg_req``, ``cfg_write``,
+       ``cfg_addr``, ``cfg_wdata``, ``bist_start``
+     - in
+     - 0.08 / 5.5
+     - 7.5 - 2.0; minimum 0.113 ns clock-to-Q less 0.03 ns
    * - ``edge_*_out_*``, ``map_*``, ``clus_*``, ``cfg_ack``, ``cfg_rdata``,
        ``bist_done``, ``bist_fail``
      - out
@@ -537,8 +569,14 @@ RTL change needs a reason from a report, a review or a failing test, and it
 is made as a patch in ``eco/`` with its own sign-off configuration, so that
 the frozen RTL and scripts still rebuild their database.
 
-Two findings wait for such a change. The mutant runs show that
+Two findings were removed from the RTL before both levels were built
+again. The mutant run (``runs/2026-12-21-mutants.rst``) showed that
 ``port_running`` in ``top_reg_port`` changes nothing at the ports, because
-``request_sync`` is already low whenever it could differ, and coverage shows
-that the ``sum >= 6`` arm of ``row_mod3`` in ``sector_edge_xchg`` is never
-taken, because edge rows only run from 0 to 11. Neither changes a result.
+``request_sync`` is already low whenever it could differ: a register-port
+reset clears the port's request register, and the core sees the request
+fall. The flop, its synchronizer ``u_port_reset_at_core`` in the top and
+the port that carried it are gone. Coverage showed that the ``sum >= 6`` arm
+of ``row_mod3`` in ``sector_edge_xchg`` is never taken, because edge rows
+only run from 0 to 11, so the sum of the row's two bit pairs is at most 5.
+The arm is gone. Every bench run, coverage and the mutant runs passed again
+on the changed RTL at both levels.

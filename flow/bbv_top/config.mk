@@ -19,7 +19,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 # Snapshot SRAMs and the sector views
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
-SECTOR_VIEWS = $(FLOW_BUILD)/bbv_sector/abstract
+SECTOR_VIEWS ?= $(FLOW_BUILD)/bbv_sector/abstract
 export ADDITIONAL_LEFS = $(TOP_MACROS:%=$(SRAM_DIR)/lef/%.lef) $(SECTOR_VIEWS)/bbv_sector.lef
 export ADDITIONAL_GDS = $(TOP_MACROS:%=$(SRAM_DIR)/gds/%.gds) $(FLOW_BUILD)/bbv_sector/results/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(TOP_MACROS:%=$(SRAM_DIR)/lib/%_slow_1p08V_125C.lib) \
@@ -39,27 +39,31 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export NUM_CORES ?= 4
 
-# Floorplan and placement. The pair matcher reads all twelve clusters in one
-# cycle and must stay compact at mid-height, so the top starts far emptier
-# than a sector, which widens the east strip, and placement packs its cells
-# more densely than the mean.
+# Floorplan and placement. The die is 1.5 times as tall as it is wide, and
+# its width follows from the top's own starting utilization. The pair tests
+# read all sixteen clusters and need wiring room more than cell room, so the
+# top starts emptier than a sector, and placement packs its cells more
+# densely than the mean.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-export START_UTILIZATION = 0.30
+export DIE_ASPECT = 1.5
+export START_UTILIZATION ?= 0.42
+export MIN_STRIP_WIDTH ?= 300
+export MATCHER_WIDTH ?= 1200
 export MAX_PLACED_UTILIZATION = 0.70
 export MACRO_HALO = 5
 export CHANNEL_WIDTH = 30
-export PLACE_DENSITY = 0.70
+export PLACE_DENSITY ?= 0.70
 
-# Routing room in the east strip. The pair tests read all twelve clusters,
-# and at a starting utilization of 0.38 with Metal2 and Metal3 held back as
-# in the sector, global routing ended with 73,324 overflows. A wider strip and
-# adjustments of 0.3 left 2, but then filled Metal2 to the limit across the
-# strip and detailed routing stalled at 25,000 markers, most of them Metal2
-# shorts at the pins. Holding back half of Metal2 moves wire to Metal4 and
-# Metal5. The router stops after 10 rip-up rounds, and the top's clock nets
-# take the default rule, since its retries, each after dropping the spacing
-# rule of a few clock nets, never ended.
+# Routing room. The pair tests read all sixteen clusters, and at a starting
+# utilization of 0.38 with Metal2 and Metal3 held back as in the sector,
+# global routing of the earlier east-strip floorplan ended with 73,324
+# overflows. A wider strip and adjustments of 0.3 left 2, but then filled
+# Metal2 to the limit across the strip and detailed routing stalled at 25,000
+# markers, most of them Metal2 shorts at the pins. Holding back half of
+# Metal2 moves wire to Metal4 and Metal5. The router stops after 10 rip-up
+# rounds, and the top's clock nets take the default rule, since its retries,
+# each after dropping the spacing rule of a few clock nets, never ended.
 export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.5 Metal3 0.4 Metal4-TopMetal1 0.1
 
 # Global-route estimates with the platform's layer values read the top's long

@@ -1,4 +1,4 @@
-# Top pins: each link at its own sector on the west, outputs east at mid-height, the rest south
+# Top pins: each link at its own sector on the west, outputs east beside the south band, the rest south
 
 set die [$block getDieArea]
 set to_um [expr { 1.0 / $dbu }]
@@ -9,9 +9,11 @@ for { set index 0 } { $index < 4 } { incr index } {
     -region left:[expr { [$box yMin] * $to_um }]-[expr { [$box yMax] * $to_um }]
 }
 
-set middle [expr { ([$die yMin] + [$die yMax]) / 2.0 * $to_um }]
+# Outputs, clock and reset on the east edge beside the class reduction, which
+# sits in the north-east corner of the south band where the strip meets it
+set band_top [expr { [[[$block findInst u_sector3] getBBox] yMin] * $to_um - $::env(CHANNEL_WIDTH) }]
 set east [concat [port_names veto_*] [port_names summary_*] [port_names clk] [port_names rst_n]]
-set_io_pin_constraint -pin_names $east -region right:[expr { $middle - 250.0 }]-[expr { $middle + 250.0 }]
+set_io_pin_constraint -pin_names $east -region right:[expr { $band_top - 200.0 }]-[expr { $band_top + 100.0 }]
 
 # South pins west of the SRAMs, which cover the rest of the south edge
 set south_end [$die xMax]
@@ -29,4 +31,5 @@ foreach name [port_names *] {
 set_io_pin_constraint -pin_names $south \
   -region bottom:[expr { [$die xMin] * $to_um }]-[expr { $south_end * $to_um - 10.0 }]
 
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 1.0
+# Every second track: the south pins share the edge west of the SRAMs
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks

@@ -51,8 +51,14 @@ if { [llength $sector_boxes] == 4 } {
   }
 }
 
-# Each link at its own sector, outputs east, the rest south
-set middle [expr { ([$die yMin] + [$die yMax]) / 2 }]
+# Each link at its own sector, outputs east where the strip meets the south
+# band, the rest south
+if { [llength $sector_boxes] != 4 } {
+  fail "[llength $sector_boxes] sectors placed, expected 4"
+  set band_top [$die yMin]
+} else {
+  set band_top [expr { [[lindex $sector_boxes 3] yMin] - $channel }]
+}
 foreach bterm [$block getBTerms] {
   if { [[$bterm getNet] getSigType] != "SIGNAL" } {
     continue
@@ -66,8 +72,8 @@ foreach bterm [$block getBTerms] {
       fail "pin $name on $edge at y [um [$box yMin]], expected west beside u_sector$index"
     }
   } elseif { [regexp {^(veto_|summary_|clk$|rst_n$)} $name] } {
-    if { $edge != "east" || abs([$box yMin] - $middle) > 300 * $dbu } {
-      fail "pin $name on $edge at y [um [$box yMin]], expected east at mid-height"
+    if { $edge != "east" || [$box yMin] < $band_top - 200 * $dbu || [$box yMax] > $band_top + 100 * $dbu } {
+      fail "pin $name on $edge at y [um [$box yMin]], expected east within 200 um below and 100 um above the band's top"
     }
   } elseif { $edge != "south" } {
     fail "pin $name on $edge, expected south"

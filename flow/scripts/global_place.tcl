@@ -3,6 +3,14 @@ set stage_input $::env(WORK_HOME)/4_pdn.odb
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/routing.tcl
 
+# Cells that the floorplan holds in place for global placement
+set held {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] == "FIRM" } {
+    lappend held $inst
+  }
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source $::env(DESIGN_DIR)/pins.tcl
@@ -87,8 +95,8 @@ foreach macro [$block getInsts] {
 puts "DOUT capture registers placed at their pins: [llength $captures]"
 
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
-foreach flop $captures {
-  $flop setPlacementStatus PLACED
+foreach inst [concat $captures $held] {
+  $inst setPlacementStatus PLACED
 }
 
 estimate_parasitics -placement
