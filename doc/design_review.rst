@@ -13,6 +13,9 @@ floorplan, the scan stitching and the sector's port budgets. It also
 ran the logger in a unit bench of its own over 3,000 maps (144,517 records,
 no error), which is not part of the repository.
 
+Rows 19 to 28 come from a third review, of the top floorplan that is 1.5
+times as tall as wide, given only the requirements and the specification.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 20
@@ -169,11 +172,10 @@ no error), which is not part of the repository.
        stay under 1,521.5 um, and the stack alone takes 1,525.68 um. The top
        came out at 1.13 (2,023.20 um wide) and then 1.04 (2,193.60 um).
      - medium
-     - Open. A die of about 1,815 x 2,722 um has the same area and the ratio
-       1.5, with the top's logic in a narrow east strip and a band south of
-       the stack, but it lengthens the cluster buses to about 2.3 mm and
-       narrows the strip that carries them. Not yet tried.
-     - the ``outline`` row of ``signoff/pending``
+     - The die no longer follows the stack. It is 1.5 times as tall as
+       wide, the top's logic lies in a band south of the stack, and the
+       strip east of it carries the buses (rows 19 to 28).
+     - ``make check-outline`` on the routed top
    * - 16
      - The top's segments ahead of the sector chains took the flops nearest
        each sector's ``scan_in`` in order of distance, so consecutive flops
@@ -198,7 +200,96 @@ no error), which is not part of the repository.
        buffers, but these inputs come straight from the top's registers,
        whose light-load clock-to-Q at the fast corner is about 0.113 ns.
      - low
-     - The specification states the basis as it is. The sector keeps 0.15 ns
-       until its next run, since its worst input hold slack at the fast
-       corner is 0.171 ns.
+     - The minimum on these inputs is now 0.08 ns, the top's clock-to-Q less
+       0.03 ns, and the sector was rebuilt and signed off with it.
+     - sector sign-off; flat timing, hold at the fast corner
+   * - 19
+     - At the area goal (u = 0.42, 1,728 x 2,593 um) the rate counts about
+       603,000 um2 of rows in the strip, the channels and the west margin,
+       which take no logic. The band's rows, 713,100 um2 after the SRAMs,
+       would hold the top's 552,752 um2 at 77.5%, before the tree, repairs
+       and repeaters.
+     - high
+     - The die is set by the strip width instead (row 20): 1,835.52 x
+       2,753.52 um, the band at about 52%. The area goal is listed as not
+       met.
+     - ``runs/2026-12-22-top-outline.rst``: attempts A1 to A3 at the goal;
+       ``signoff/pending``
+   * - 20
+     - The bottom of the strip carries 816 wires (four cluster buses of 125,
+       four configuration read buses with their handshakes, thresholds, BIST
+       status, scan, clocks, the shared configuration write bus and the
+       34-bit wrap), not 770. In 193 um the vertical layers give about 860
+       tracks, so the strip would need 95% of them.
+     - high
+     - The strip is 300 um wide (``MIN_STRIP_WIDTH``), about 80% use, and
+       has a soft blockage so that the band's logic stays out of it.
+     - global route of attempt B3, 580 overflows; the routed top
+   * - 21
+     - The ``clk`` pin sits beside the band, 1.65 mm below sector 0's east
+       edge. Feeding the sectors' clock pins through 100 um repeater steps
+       puts the top registers' mean near 4.2 ns at the slow corner, and the
+       veto and summary outputs then need about 4.8 ns against the 4.275 ns
+       that the 3.0 ns output budget leaves.
+     - high
+     - No change to the plan. The tree stage taps each sector's clock where
+       the tree leads the registers' mean by the sector's insertion delay,
+       and the outputs are timed at sign-off against the 3.0 ns budget.
+     - top sign-off, output ports in func and mbist
+   * - 22
+     - The links keep a minimum input delay of 0 at the top's pins, but the
+       sector's registers are clocked at the top's mean, about 1.5 to 2 ns
+       after the pin at the fast corner, so all 136 link bits need hold
+       delay at the top.
+     - medium
+     - The top's hold repair pads these inputs in the west margin, where
+       placement allows repair cells.
+     - top sign-off hold at the fast corner; flat timing
+   * - 23
+     - In func and mbist the top times ``scan_out`` against its 3.0 ns
+       output budget, and sector 0's ``scan_out`` runs about 4.1 mm to the
+       south pins.
+     - medium
+     - None in the plan. Sign-off times these ports in func and mbist.
+     - top sign-off, ``scan_out`` in func and mbist
+   * - 24
+     - The snapshot SRAMs have their supply only on Metal4 columns, which the
+       top's TopMetal1 straps run parallel to, so nothing in the plan's
+       text crosses them.
+     - medium
+     - The top's grid already has Metal5 straps over both SRAMs, joined to
+       TopMetal1 (``flow/bbv_top/pdn.tcl``). The specification now says so.
+     - the unconnected-supply check in CI; sign-off's grid check
+   * - 25
+     - The configuration, BIST and reset wires from the band's west end to
+       sector 0's east edge run 2.8 to 3.9 mm, more than the 2.3 mm the
+       plan calls the longest and the 2.9 mm of the reset budget.
+     - low
+     - The figures are register to register and fit the 4.0 ns of top wire;
+       the reset has 3.5 ns. No change.
+     - top sign-off, setup in func
+   * - 26
+     - The 0.15 ns minimum on the edge inputs leaves no allowance for the
+       early derate on the launching sector's own tree, about 0.05 ns.
+     - low
+     - No change. Flat timing checks these paths across the boundary with
+       both sectors' trees.
      - flat timing, hold at the fast corner
+   * - 27
+     - East pins up to 100 um above the band's top sit beside the bottom of
+       the strip, where its tracks are fullest.
+     - low
+     - No change in this build. The pins' window is kept in the floorplan
+       check, and the routed top shows whether it crowds.
+     - the routed top's router markers
+   * - 28
+     - The plan gives no TopMetal2 pitch, and a 30 um channel gets a strap
+       only if one happens to align. The scan segments ahead of the sector
+       chains take the flops nearest each sector's ``scan_in``, which now
+       all lie in the band.
+     - low
+     - No change. The TopMetal2 pitch is 75.6 um (``flow/bbv_top/pdn.tcl``),
+       and sign-off's grid check finds any cell in a channel whose rail
+       reaches no strap. Segment wires are timed in shift, where the period
+       is 40 ns.
+     - top sign-off, grid and IR; ``scan-sim`` on the routed top

@@ -388,9 +388,11 @@ where the two buses meet. The strip carries a soft blockage, so global
 placement keeps the band's logic out of it while repair may still put
 repeaters there.
 
-TopMetal2 horizontal straps cover the die and join the sectors' TopMetal1
-pins. In the top's own regions TopMetal1 vertical straps take the supply
-down to the Metal1 rails. Signals route up to TopMetal1.
+TopMetal2 horizontal straps, 75.6 um apart, cover the die and join the
+sectors' TopMetal1 pins. In the top's own regions TopMetal1 vertical straps
+take the supply down to the Metal1 rails, and over the snapshot SRAMs Metal5
+straps cross the macros' Metal4 supply columns, as in the sector. Signals
+route up to TopMetal1.
 
 Derived sizes. The top's die is set by the ratio and by the top's own
 starting utilization u, standard-cell area after scan replacement over the
