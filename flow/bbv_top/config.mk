@@ -54,6 +54,7 @@ export MAX_PLACED_UTILIZATION = 0.70
 export MACRO_HALO = 5
 export CHANNEL_WIDTH = 30
 export PLACE_DENSITY ?= 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # Routing room. The pair tests read all sixteen clusters, and at a starting
 # utilization of 0.38 with Metal2 and Metal3 held back as in the sector,

@@ -94,7 +94,15 @@ foreach macro [$block getInsts] {
 }
 puts "DOUT capture registers placed at their pins: [llength $captures]"
 
-global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+# Routability mode inflates cells where it sees congestion. Where the
+# congestion lies in a channel that holds no cells, as in the top's strip, it
+# raises the density towards 1 and leaves detailed placement to move cells by
+# hundreds of microns, so a level may turn it off (GPL_ROUTABILITY_DRIVEN).
+set placement_args [list -density $::env(PLACE_DENSITY) -timing_driven]
+if { ![info exists ::env(GPL_ROUTABILITY_DRIVEN)] || $::env(GPL_ROUTABILITY_DRIVEN) } {
+  lappend placement_args -routability_driven
+}
+global_placement {*}$placement_args
 foreach inst [concat $captures $held] {
   $inst setPlacementStatus PLACED
 }
