@@ -285,3 +285,25 @@ and hold at the fast corner with minimum RC. Area is the die.
      - 0 (LVS and DRC clean)
      - 2,193.60 x 2,282.28
      - ``2026-12-22-clean-rebuild.rst``
+   * - sector rebuilt on the changed RTL and budgets
+     - 74291b8 (ECO antenna rounds b1d7921)
+     - ``bbv_sector``
+     - GDS, SIGNOFF PASS
+     - +0.041
+     - 0.00
+     - +0.052 (fast)
+     - 0
+     - 0 (LVS and DRC clean)
+     - 1,495.68 x 476.28
+     - ``2026-12-22-top-outline.rst``
+   * - top outline attempts A1, C, A3, B3, B4
+     - 939e279 (arrangements in the record)
+     - ``bbv_top``
+     - global route of the detailed placement
+     - -0.21 to -1.15 (placed)
+     -
+     - not run
+     - 157,746 (A1), 109,260 (C), 27,675 (A3), 580 (B3), 629 (B4)
+     - not run
+     - 1,728.00 x 2,592.24 to 1,835.52 x 2,753.52
+     - ``2026-12-22-top-outline.rst``

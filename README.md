@@ -82,35 +82,52 @@ The test command, which CI runs through `.ci/run`, is
 It compares the locked limits, runs the model's unit tests, checks that the
 committed cases are what the generator writes, and runs `signoff run --only
 lock,design,bench,coverage,mutants` at both levels (coverage since the RTL
-freeze). Beside that it takes `bbv_sector` through placement with the flow
-checks and `signoff run --early`, and on through routing to its final
-database and views, so that the top can be synthesized on them; then it
-checks the top's floorplan and runs `signoff run --early` on the top's
-netlist. It takes about 35 minutes on the CI machine's
-cores.
+freeze). Beside that it takes `bbv_sector` through detailed placement with
+the flow checks and `signoff run --early`, and writes the sector's LEF and
+Liberty views from its placed database into `build/bbv_sector/abstract_placed/`
+(`make abstract-placed-bbv_sector`). The top is synthesized on these views,
+its floorplan is checked, and `signoff run --early` runs on its netlist with
+the same views. The placed views have ideal clocks and placement parasitics,
+so their timing is an estimate and they serve only these checks. CI does not
+route the sector, and every sign-off build reads the routed sector's views
+in `build/bbv_sector/abstract/`. A dry run on a clean clone with an empty
+HOME took 5.5 minutes, most of it in the top's mutant runs.
 
-`make signoff` builds both levels from their sources to GDS (about three
-hours), runs the whole sign-off on each, then flat timing across both
-levels, the IR sum, the scan shift simulation, the four-state simulation,
-the MBIST run on the final netlists and the memory-test report. It runs
-outside CI.
+`make signoff` builds both levels from their sources to GDS, writes the
+hand-off views and checks their constraints, tables the sector's budgets,
+runs the whole sign-off on each level, then flat timing across both levels,
+the IR sum, the scan shift simulation, the four-state simulation, the MBIST
+run on the final netlists, the memory-test report, the outline check and the
+strict antenna deck. Every step runs, and any failure fails the whole. It
+runs outside CI.
 
 Other targets, per level (`bbv_sector`, `bbv_top`): `place-`, `cts-`,
 `route-`, `final-` (database, netlist, SPEF and GDS), `abstract-` (LEF and
-Liberty a corner, each corner in a session of its own), `handoff-` (all
-views and the constraints in `build/handoff/LEVEL/`), `signoff-` (a whole
-sign-off run, recorded); and `flat-timing`, `check-ir-split`, `scan-sim`,
-`four-state`, `mbist-gls`, `memory-report`, `gls-negative` (each gate-level
-check on a broken input), `cases` (rewrites `tests/cases/` from the model),
-`wire-rc-bbv_top` (refits the top's wire capacitance a layer from its routed
-database into `flow/bbv_top/wire_rc.tcl`), and `image-LEVEL`,
+Liberty a corner, each corner in a session of its own), `handoff-` (the
+level's views in `build/handoff/LEVEL/`: GDS, LEF, Liberty at slow, fast and
+typical, netlist, SPEF at max and min RC, and an SDC for each mode written by
+the timer), `signoff-` (a whole sign-off run, recorded). Across levels:
+`check-handoff-sdc` (reads each hand-off SDC in a plain OpenSTA session with
+the hand-off netlist and fails on any message), `budgets` (the sector's port
+budgets in each mode in `build/handoff/bbv_sector.budgets.rst`; fails on a
+port without one), `flat-timing`, `check-ir-split`, `scan-sim`, `four-state`,
+`mbist-gls`, `memory-report`, `check-outline` (the top's height over width
+from its final database, failing outside 1.4 to 1.6), `antenna-strict` (a
+run-time copy of the kit's antenna deck that credits a diode to a layer only
+where that layer or a lower one joins it; each marker is traced to its net,
+ratios of 200 to 220 are listed and any above fails). Each project check has
+a `-negative` target that shows it failing on a broken input
+(`gls-negative`, `check-handoff-negative`, `check-outline-negative`,
+`antenna-strict-negative`). Also `cases` (rewrites `tests/cases/` from the
+model), `wire-rc-bbv_top` (refits the top's wire capacitance a layer from
+its routed database into `flow/bbv_top/wire_rc.tcl`), and `image-LEVEL`,
 `image-routed-LEVEL` (the pictures under `runs/`).
 
 ## Where things are
 
 | folder | content |
 |---|---|
-| `doc/` | specification (`spec.rst`), pins and registers (`interface.rst`), design review (`design_review.rst`) |
+| `doc/` | specification (`spec.rst`), pins and registers (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog, one module a file; `bbv_pkg.sv` sets `CLUSTERS_PER_SECTOR` |
 | `model/` | reference model and the generator of the bench cases |
 | `tb/`, `tests/cases/` | self-checking top-level bench, its SRAM models with fault injection, generated cases; `tb/gls/` gate-level scan, four-state and MBIST runs |
