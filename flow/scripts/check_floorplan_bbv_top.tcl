@@ -59,11 +59,18 @@ if { [llength $sector_boxes] != 4 } {
 } else {
   set band_top [expr { [[lindex $sector_boxes 3] yMin] - $channel }]
 }
+# The top's pins are placed in global placement, where the cells pull them,
+# so the floorplan stage has none to check
+set unplaced 0
 foreach bterm [$block getBTerms] {
   if { [[$bterm getNet] getSigType] != "SIGNAL" } {
     continue
   }
   set name [$bterm getName]
+  if { [$bterm getFirstPinPlacementStatus] == "NONE" } {
+    incr unplaced
+    continue
+  }
   set box [pin_box $name]
   set edge [pin_edge $box]
   if { [regexp {^link([0-3])_} $name -> index] } {
@@ -77,5 +84,12 @@ foreach bterm [$block getBTerms] {
     }
   } elseif { $edge != "south" } {
     fail "pin $name on $edge, expected south"
+  }
+}
+if { $unplaced > 0 } {
+  if { $::env(CHECK_STAGE) == "placed" } {
+    fail "$unplaced signal pins not placed"
+  } else {
+    puts "Pin edges not checked: $unplaced signal pins are placed in global placement"
   }
 }
