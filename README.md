@@ -11,13 +11,14 @@ clock.
 
 ![bbv_top routed](runs/bbv_top_routed.png)
 
-Both levels are signed off. From a clean build folder, `make` rebuilt the
-sector and the top from their sources to GDS at commit 6ec81a8 (8 threads),
-and `signoff run` then ended in SIGNOFF PASS on `bbv_sector` and on
-`bbv_top`, whose GDS holds the four sector GDS and the two snapshot SRAMs
-(the picture above). Flat timing, the IR split and the gate-level runs
-passed on the same build. Figures below come from that build unless a row
-names another commit (`runs/2026-12-22-clean-rebuild.rst`).
+The top's floorplan was redone so that the die is 1.5 times as tall as it
+is wide (1,835.52 x 2,753.52 um): the sectors are stacked on the west, the
+buses come down an east strip, and the top's logic lies in a band south of
+the stack (`doc/spec.rst`, Floorplan; `runs/2026-12-22-top-outline.rst`).
+The picture above is still the earlier top, 1.04 times as tall as wide,
+which was signed off at 6ec81a8. The sector was rebuilt on the changed RTL
+and budgets and is signed off again at 74291b8. The top has not been signed
+off on the new floorplan. Figures below name the build they come from.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -25,21 +26,21 @@ names another commit (`runs/2026-12-22-clean-rebuild.rst`).
 | latency, last link word to veto | at most 33 cycles | 30 cycles | bench, every run |
 | MBIST, all 18 instances | at most 6,000 cycles | 5,154 cycles, 18 of 18 pass, also on the routed netlists of both levels | bench `mbist`; `runs/memory_test_report.rst`, `tb/gls` at 6ec81a8 |
 | size | about 82,000 cells, 18 SRAMs | 82,923 cells after synthesis (4 x 8,751 + 47,919), 18 SRAMs; 12,039 placed a sector | `runs/2026-12-21-first-synthesis.rst`, sector sign-off |
-| `bbv_sector` setup, all modes, slow corner, max RC | no violation | +0.130 ns (func, mbist); +26.3 ns (shift) | sector sign-off, 508ce88 and 6ec81a8 |
-| `bbv_sector` hold, all modes, fast corner, min RC | no violation | +0.049 ns | sector sign-off, 508ce88 and 6ec81a8 |
-| `bbv_sector` DRC, LVS, antennas, slew | clean | clean | sector sign-off, 508ce88 and 6ec81a8 |
-| `bbv_sector` static IR drop | 2% (sector's share of 3%) | 0.17% | sector sign-off, 508ce88 and 6ec81a8 |
-| `bbv_sector` clock | tree built, ports near the mean | latency 1.47 ns, skew 0.20 ns, port skew 0.04 ns | sector sign-off, 508ce88 and 6ec81a8 |
-| `bbv_top` setup, slow corner, max RC | no violation | +0.064 ns in func and mbist (pair tests); +8.22 ns in shift | top sign-off, 6ec81a8 |
-| `bbv_top` hold, fast corner, min RC | no violation | +0.052 ns in shift (register port to snapshot read data); +0.072 ns in func and mbist | top sign-off, 6ec81a8 |
-| `bbv_top` slew, capacitance, fanout | Liberty limits, fanout 8 | pass | top sign-off, 6ec81a8 |
-| `bbv_top` routing, antennas, equivalence, crossings | clean | router markers 0, antennas clean, equiv and rtl pass, crossings pass | top sign-off, 6ec81a8 |
-| `bbv_top` DRC, LVS | clean | clean | top sign-off, 6ec81a8 |
-| `bbv_top` static IR drop | 1% (top's share of 3%) | 0.28% on VDD, 0.25% on VSS; 0.456% with the sector's 0.172% of the 3% (`make check-ir-split`) | top sign-off, 6ec81a8 |
+| `bbv_sector` setup, all modes, slow corner, max RC | no violation | +0.041 ns (func, mbist); +25.9 ns (shift) | sector sign-off, build of 410fb24 |
+| `bbv_sector` hold, all modes, fast corner, min RC | no violation | +0.052 ns | sector sign-off, build of 410fb24 |
+| `bbv_sector` DRC, LVS, antennas, slew | clean | clean; the strict antenna deck lists 3 nets at 205 to 219, none above 220 | sector sign-off and `make antenna-strict`, build of 410fb24 |
+| `bbv_sector` static IR drop | 2% (sector's share of 3%) | 0.16% | sector sign-off, build of 410fb24 |
+| `bbv_sector` clock | tree built, ports near the mean | latency 1.48 ns, skew 0.18 ns, port skew 0.15 ns | sector sign-off, build of 410fb24 |
+| `bbv_top` setup, slow corner, max RC | no violation | +0.064 ns in func and mbist (pair tests); +8.22 ns in shift | top sign-off, 6ec81a8 (earlier floorplan) |
+| `bbv_top` hold, fast corner, min RC | no violation | +0.052 ns in shift (register port to snapshot read data); +0.072 ns in func and mbist | top sign-off, 6ec81a8 (earlier floorplan) |
+| `bbv_top` slew, capacitance, fanout | Liberty limits, fanout 8 | pass | top sign-off, 6ec81a8 (earlier floorplan) |
+| `bbv_top` routing, antennas, equivalence, crossings | clean | router markers 0, antennas clean, equiv and rtl pass, crossings pass | top sign-off, 6ec81a8 (earlier floorplan) |
+| `bbv_top` DRC, LVS | clean | clean | top sign-off, 6ec81a8 (earlier floorplan) |
+| `bbv_top` static IR drop | 1% (top's share of 3%) | 0.28% on VDD, 0.25% on VSS; 0.456% with the sector's 0.172% of the 3% (`make check-ir-split`) | top sign-off, 6ec81a8 (earlier floorplan) |
 | flat timing across both levels, three modes | no violation | setup +0.064 ns (func, mbist), hold +0.009 ns (every mode, fast, on `scan_in[16]`); across the sector boundary setup +0.178 ns, hold +0.024 ns | `runs/2026-12-22-clean-rebuild.rst` |
 | top clock at the sectors | sector registers at the top's mean | 0.30 to 0.45 ns early at the slow corner in flat timing, inside the 0.5 ns allowed | flat timing, 6ec81a8 |
 | partition starting utilization | 54% | 54.0% | sector floorplan |
-| outline | about 1.5 times as tall as wide | 2,193.60 x 2,282.28 um, 1.04 | top floorplan, e4949fe |
+| outline | about 1.5 times as tall as wide | 1,835.52 x 2,753.52 um, 1.500 (5.054 mm2, goal 4.5 mm2 not met) | top floorplan, 939e279 |
 | channels between partitions | at most 40 um | 30 um | top floorplan |
 | scan chains | 4 a partition and 4 at the top, within 10% | 20 chains of 502 to 504 flops (0.4%), shifted on the routed netlists of both levels | `tb/gls`, 6ec81a8 |
 | coverage | 90% of lines and branches | top 99.3% lines, 99.1% branches; sector 99.5%, 99.0% | `signoff run --only coverage` |
@@ -47,26 +48,30 @@ names another commit (`runs/2026-12-22-clean-rebuild.rst`).
 
 ## Status
 
-Closed: specification, interface and design review (`doc/`); reference model
-and generated cases; the RTL of both levels at full size with
-`CLUSTERS_PER_SECTOR` = 4, frozen (`doc/spec.rst`, RTL freeze); the
-self-checking bench (eleven runs) with coverage and mutants above their
-bars; constraints per mode and level; the flow from synthesis to GDS at both
-levels, with the top's ECO rounds, the hand-off views and `make signoff`;
-both levels signed off, with the IR split; flat timing in all three modes at both corners; the scan
-shift, four-state and MBIST runs with the memory-test report on the routed
-netlists of both levels.
+Closed: specification, interface and design review (`doc/`, with a review
+of the 1.5 floorplan, rows 19 to 28); reference model and generated cases;
+the RTL of both levels at full size with `CLUSTERS_PER_SECTOR` = 4, frozen,
+with `port_running` and `row_mod3`'s unreachable arm removed (`doc/spec.rst`,
+RTL freeze); the self-checking bench (eleven runs) with coverage and mutants
+above their bars at both levels on that RTL; constraints per mode and level;
+the sector rebuilt and signed off again with its control inputs' minimum at
+0.08 ns; the flow from synthesis to GDS at both levels; the hand-off views
+with standalone SDC and their check, the budgets table, the outline check
+and the strict antenna deck, each shown failing on a broken input; CI on the
+placed sector's views.
 
-Open (the misses with their figures in `signoff/pending`):
-- the outline: 1.04 times as tall as wide, not about 1.5. With the height
-  set by the stack no width reaches 1.5 (`doc/design_review.rst`, row 15);
-- the kit's antenna deck with diode credit removed, which the sign-off
-  command does not run, reports 66 markers on the top (Metal3 to TopMetal2),
-  cumulative ratios 200.1 to 246.9 against 200, none counted with a diode;
-- two findings that wait for an ECO after the freeze (`doc/spec.rst`).
-
-`make signoff` was not run as one command. Its steps were run one by one on
-the rebuilt folder, all but the top's hand-off views.
+Open:
+- the top on the 1.5 floorplan is not signed off. Its build reached
+  detailed routing at 410fb24 (global route 567 overflows, estimated setup
+  -0.58 ns on register paths before the ECO rounds); see
+  `runs/2026-12-22-top-outline.rst`;
+- the die area: 5.054 mm2 against the goal of 4.5 mm2 (`signoff/pending`);
+  at the goal the strip and the band cannot carry the top's wires and cells;
+- flat timing, the IR split, the gate-level runs, the hand-off of the top
+  and the strict antenna deck on the top wait for the routed top;
+- `make signoff` has not been run as one command;
+- the top's floorplan check in CI no longer sees the pins, which the top
+  places in global placement; they are checked on the placed database.
 
 ## Using it
 
