@@ -9,14 +9,15 @@ prescaled veto word and a cluster summary. It has 18 SRAMs with March C-
 MBIST, 20 scan chains and a request/acknowledge register port on its own
 clock.
 
-![bbv_top routed](runs/bbv_top_routed.png)
+![bbv_top placed on the 1.5 floorplan](runs/bbv_top_placed.png)
 
 The top's floorplan was redone so that the die is 1.5 times as tall as it
 is wide (1,835.52 x 2,753.52 um): the sectors are stacked on the west, the
 buses come down an east strip, and the top's logic lies in a band south of
 the stack (`doc/spec.rst`, Floorplan; `runs/2026-12-22-top-outline.rst`).
-The picture above is still the earlier top, 1.04 times as tall as wide,
-which was signed off at 6ec81a8. The sector was rebuilt on the changed RTL
+The picture above is the top placed on this floorplan at 410fb24. The
+earlier top, 1.04 times as tall as wide, was signed off at 6ec81a8
+(`runs/bbv_top_routed.png`). The sector was rebuilt on the changed RTL
 and budgets and is signed off again at 74291b8. The top has not been signed
 off on the new floorplan. Figures below name the build they come from.
 
