@@ -295,7 +295,7 @@ and hold at the fast corner with minimum RC. Area is the die.
      - 0
      - 0 (LVS and DRC clean)
      - 1,495.68 x 476.28
-     - ``2026-12-22-top-outline.rst``
+     - ``2026-12-22-sector-rebuild.rst``
    * - top outline attempts A1, C, A3, B3, B4
      - 939e279 (arrangements in the record)
      - ``bbv_top``

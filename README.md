@@ -29,7 +29,7 @@ off on the new floorplan. Figures below name the build they come from.
 | size | about 82,000 cells, 18 SRAMs | 82,923 cells after synthesis (4 x 8,751 + 47,919), 18 SRAMs; 12,039 placed a sector | `runs/2026-12-21-first-synthesis.rst`, sector sign-off |
 | `bbv_sector` setup, all modes, slow corner, max RC | no violation | +0.041 ns (func, mbist); +25.9 ns (shift) | sector sign-off, build of 410fb24 |
 | `bbv_sector` hold, all modes, fast corner, min RC | no violation | +0.052 ns | sector sign-off, build of 410fb24 |
-| `bbv_sector` DRC, LVS, antennas, slew | clean | clean; the strict antenna deck lists 3 nets at 205 to 219, none above 220 | sector sign-off and `make antenna-strict`, build of 410fb24 |
+| `bbv_sector` DRC, LVS, antennas, slew | clean | clean; the strict antenna deck lists 3 nets at 205 to 219, none above 220 | sector sign-off and `make antenna-strict`, build of 410fb24 (`runs/2026-12-22-sector-rebuild.rst`) |
 | `bbv_sector` static IR drop | 2% (sector's share of 3%) | 0.16% | sector sign-off, build of 410fb24 |
 | `bbv_sector` clock | tree built, ports near the mean | latency 1.48 ns, skew 0.18 ns, port skew 0.15 ns | sector sign-off, build of 410fb24 |
 | `bbv_top` setup, slow corner, max RC | no violation | +0.064 ns in func and mbist (pair tests); +8.22 ns in shift | top sign-off, 6ec81a8 (earlier floorplan) |
