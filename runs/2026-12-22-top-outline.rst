@@ -127,5 +127,21 @@ not be legalized (DPL-0036). The top's placement density is now 0.60, so
 that the cells spread over the band and leave room for the tree and the
 repairs.
 
+With that (410fb24) the tree's repair ended at -0.18 ns and global routing
+at 567 overflows. After global-route repair the flow read -1.73 ns, but on
+``scan_en`` paths, which the flow leaves free and sign-off holds; the worst
+register path was -0.58 ns, from the register port's address to a summary
+output register, through a buffer that drives 0.35 pF. Detailed routing
+went 40,599, 15,747, 15,631, 4,013, 3,301, 3,129 markers in its first six
+rounds, and 2,276 of the 3,104 markers after the sixth round lie in one
+100 um square at x 1,500 to 1,600 um, y 700 to 800 um::
+
+    Short 2784, Metal Spacing 292, Cut Short 28
+    Metal5 773, Metal2 725, Metal3 655, Metal4 581, TopMetal1 342
+
+That square holds the south-east corner of ``u_sector3``, its edge-exchange
+pins facing the south channel and the bottom of the strip, where every bus
+turns west into the band. Global routing's overflow sat in the same place.
+
 Not run: a global route of the area-goal attempts after the clock tree, and
 detailed routing of any attempt.
