@@ -139,9 +139,21 @@ rounds, and 2,276 of the 3,104 markers after the sixth round lie in one
     Short 2784, Metal Spacing 292, Cut Short 28
     Metal5 773, Metal2 725, Metal3 655, Metal4 581, TopMetal1 342
 
-That square holds the south-east corner of ``u_sector3``, its edge-exchange
-pins facing the south channel and the bottom of the strip, where every bus
-turns west into the band. Global routing's overflow sat in the same place.
+Within it the markers gather at x 1,510 to 1,540 um, y 700 to 740 um, the
+south-east corner of ``u_sector3`` and its 5 um halo, and 1,912 of them name
+a ``clus_data`` net. The sectors' cluster pins sit on their east edges 121 to
+354 um above their south edges, so every bus runs down beside the stack and
+the ones bound for slots west of the strip all turn west round that corner,
+beside ``u_sector3``'s edge-exchange pins. Global routing's overflow sat in
+the same place: 473 of B3's 573 overflows and 403 of B4's 636 fell within
+x 1,400 to 1,700 um, y 500 to 900 um. The last round cleared only 50
+markers, so the run was stopped there, without a routed database.
+
+What follows from this for the next build: the turn needs room that the
+5 um halo and the 30 um channel do not give. Ways to give it are a wider
+keep-out round the corner, the cluster registers placed lower in the band
+so that the turn can fan out, or the slots of the lower sectors east of the
+strip's west edge. None of them has been run.
 
 Not run: a global route of the area-goal attempts after the clock tree, and
 detailed routing of any attempt.

@@ -307,3 +307,14 @@ and hold at the fast corner with minimum RC. Area is the die.
      - not run
      - 1,728.00 x 2,592.24 to 1,835.52 x 2,753.52
      - ``2026-12-22-top-outline.rst``
+   * - top on the 1.5 floorplan, full build
+     - 410fb24
+     - ``bbv_top``
+     - detailed routing, stopped after 8 rounds
+     - -0.58 (global route, register paths)
+     - -169.7 (flow, ``scan_en`` free)
+     - -0.10 (flow)
+     - 567
+     - 3,054 router markers
+     - 1,835.52 x 2,753.52
+     - ``2026-12-22-top-outline.rst``

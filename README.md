@@ -18,8 +18,8 @@ the stack (`doc/spec.rst`, Floorplan; `runs/2026-12-22-top-outline.rst`).
 The picture above is the top placed on this floorplan at 410fb24. The
 earlier top, 1.04 times as tall as wide, was signed off at 6ec81a8
 (`runs/bbv_top_routed.png`). The sector was rebuilt on the changed RTL
-and budgets and is signed off again at 74291b8. The top has not been signed
-off on the new floorplan. Figures below name the build they come from.
+and budgets and is signed off again at 74291b8. The top is placed on the new
+floorplan but not yet routed, so it is not signed off. Figures below name the build they come from.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -62,10 +62,12 @@ and the strict antenna deck, each shown failing on a broken input; CI on the
 placed sector's views.
 
 Open:
-- the top on the 1.5 floorplan is not signed off. Its build reached
-  detailed routing at 410fb24 (global route 567 overflows, estimated setup
-  -0.58 ns on register paths before the ECO rounds); see
-  `runs/2026-12-22-top-outline.rst`;
+- the top on the 1.5 floorplan is not routed, so it is not signed off. Its
+  build at 410fb24 reached detailed routing (global route 567 overflows,
+  worst register path -0.58 ns by the flow's estimate before the ECO
+  rounds). Routing was stopped after eight rounds at 3,054 markers, most of
+  them shorts at the south-east corner of `u_sector3`, where the cluster
+  buses turn west into the band (`runs/2026-12-22-top-outline.rst`);
 - the die area: 5.054 mm2 against the goal of 4.5 mm2 (`signoff/pending`);
   at the goal the strip and the band cannot carry the top's wires and cells;
 - flat timing, the IR split, the gate-level runs, the hand-off of the top
