@@ -149,11 +149,47 @@ the same place: 473 of B3's 573 overflows and 403 of B4's 636 fell within
 x 1,400 to 1,700 um, y 500 to 900 um. The last round cleared only 50
 markers, so the run was stopped there, without a routed database.
 
-What follows from this for the next build: the turn needs room that the
-5 um halo and the 30 um channel do not give. Ways to give it are a wider
-keep-out round the corner, the cluster registers placed lower in the band
-so that the turn can fan out, or the slots of the lower sectors east of the
-strip's west edge. None of them has been run.
+Room for the turn
+-----------------
+
+The turn needs room that the 5 um halo and the 30 um channel do not give.
+Two ways were judged the same way as the attempts above, from floorplan to
+a global route of the detailed placement, with the build's settings
+(placement density 0.60, routability mode off). The corner is counted as
+x 1,400 to 1,700 um, y 500 to 900 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - placed WNS (ns)
+     - overflow
+     - in the corner
+   * - B0
+     - none, the full build's own placement at 410fb24
+     - -0.31
+     - 335
+     - 188
+   * - B6
+     - cluster registers in four rows by sector, the top row 100 um below
+       the band's top
+     - +0.05
+     - 1,086
+     - 920
+   * - B7
+     - a soft blockage over the band's top 120 um, from 175 um west of the
+       stack's east edge to the core's east edge
+     - -0.08
+     - 218
+     - 25
+
+Lowering the registers let cells fill the band's top under the corner and
+made it worse. Keeping the band's top under the corner free of cells (B7)
+took the corner's overflow from 188 to 25, and what remains lies near the
+snapshot SRAMs. The floorplan carries B7's blockage from the commit after
+this record. A build with it was started and had not reached detailed
+routing when the session ended.
 
 Not run: a global route of the area-goal attempts after the clock tree, and
 detailed routing of any attempt.

@@ -155,3 +155,11 @@ for { set cluster 0 } { $cluster < 16 } { incr cluster } {
   }
 }
 puts "Cluster input registers held in the band: $anchored"
+
+# Room for the turn
+# Every bus bound for a slot west of the strip turns west round the
+# south-east corner of u_sector3. With cells up to the band's top there,
+# routing stalled at 3,000 shorts in that corner, so a soft blockage keeps
+# the band's top 120 um under the corner free of all but repair cells.
+set turn_x [expr { $channel + $sector_width - 175.0 }]
+create_blockage -region [list $turn_x [expr { $stack_bottom - 120.0 }] $core_ux $stack_bottom] -soft
