@@ -168,7 +168,7 @@ x 1,400 to 1,700 um, y 500 to 900 um.
      - in the corner
    * - B0
      - none, the full build's own placement at 410fb24
-     - -0.31
+     - not read
      - 335
      - 188
    * - B6
