@@ -67,7 +67,10 @@ Open:
   worst register path -0.58 ns by the flow's estimate before the ECO
   rounds). Routing was stopped after eight rounds at 3,054 markers, most of
   them shorts at the south-east corner of `u_sector3`, where the cluster
-  buses turn west into the band (`runs/2026-12-22-top-outline.rst`);
+  buses turn west into the band (`runs/2026-12-22-top-outline.rst`). The
+  floorplan now keeps the band's top under that corner free of cells, which
+  took the corner's global-route overflow from 188 to 25; that floorplan is
+  not yet routed;
 - the die area: 5.054 mm2 against the goal of 4.5 mm2 (`signoff/pending`);
   at the goal the strip and the band cannot carry the top's wires and cells;
 - flat timing, the IR split, the gate-level runs, the hand-off of the top
