@@ -188,8 +188,11 @@ Lowering the registers let cells fill the band's top under the corner and
 made it worse. Keeping the band's top under the corner free of cells (B7)
 took the corner's overflow from 188 to 25, and what remains lies near the
 snapshot SRAMs. The floorplan carries B7's blockage from the commit after
-this record. A build with it was started and had not reached detailed
-routing when the session ended.
+this record. The full build with it (44978c7) ended the tree's repair at
+-0.49 ns with hold at +0.10 ns, and its global route after the tree had 401
+overflows, 27 of them in the corner. Most of the rest lie at x 1,000 to
+1,200 um, y 100 to 400 um, above the snapshot SRAMs' pins. That build had
+not reached detailed routing when the session ended.
 
 Not run: a global route of the area-goal attempts after the clock tree, and
 detailed routing of any attempt.

@@ -318,3 +318,14 @@ and hold at the fast corner with minimum RC. Area is the die.
      - 3,054 router markers
      - 1,835.52 x 2,753.52
      - ``2026-12-22-top-outline.rst``
+   * - top with room for the turn, full build
+     - 44978c7
+     - ``bbv_top``
+     - global route, stopped by the session's end
+     - -0.49 (after the tree)
+     - -40.5 (flow, ``scan_en`` free)
+     - +0.10 (flow)
+     - 401
+     - not run
+     - 1,835.52 x 2,753.52
+     - ``2026-12-22-top-outline.rst``

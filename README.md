@@ -69,8 +69,9 @@ Open:
   them shorts at the south-east corner of `u_sector3`, where the cluster
   buses turn west into the band (`runs/2026-12-22-top-outline.rst`). The
   floorplan now keeps the band's top under that corner free of cells, which
-  took the corner's global-route overflow from 188 to 25; that floorplan is
-  not yet routed;
+  took the corner's global-route overflow from 188 to 25. Its full build
+  (44978c7) reached global routing with 401 overflows, 27 at the corner and
+  most of the rest above the snapshot SRAMs' pins, and is not yet routed;
 - the die area: 5.054 mm2 against the goal of 4.5 mm2 (`signoff/pending`);
   at the goal the strip and the band cannot carry the top's wires and cells;
 - flat timing, the IR split, the gate-level runs, the hand-off of the top
