@@ -398,7 +398,7 @@ Hand-off views
      - the constraints of each mode, standalone, written by the timer
 
 The committed constraints count their port budgets from the mean clock
-arrival through a helper of the sign-off installation. The hand-off SDC of
+arrival through a procedure of the sign-off installation. The hand-off SDC of
 each mode is written by the timer after those constraints are read on the
 final database with the clocks propagated and both SPEF files read, so the
 budgets are resolved to numbers that count from one register's clock pin

@@ -1,6 +1,6 @@
 # Constraints of one mode as the timer holds them on the final database. The
 # committed files count the port budgets from the mean clock arrival through
-# a helper of the sign-off installation, which resolves here, with the tree
+# a procedure of the sign-off installation, which resolves here, with the tree
 # built and both RC corners annotated, to a register's clock pin that
 # write_sdc names as -reference_pin.
 set ::clock_tree_built 1
