@@ -62,10 +62,14 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # overflows. A wider strip and adjustments of 0.3 left 2, but then filled
 # Metal2 to the limit across the strip and detailed routing stalled at 25,000
 # markers, most of them Metal2 shorts at the pins. Holding back half of
-# Metal2 moves wire to Metal4 and Metal5. The router stops after 10 rip-up
-# rounds, and the top's clock nets take the default rule, since its retries,
-# each after dropping the spacing rule of a few clock nets, never ended.
-export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.5 Metal3 0.4 Metal4-TopMetal1 0.1
+# Metal2 moves wire to Metal4 and Metal5. In the south band the east-west
+# wiring of the pair tests then overflowed Metal3 and Metal5 wherever a
+# TopMetal1 strap's via stacks take three tracks of a global-route cell (401
+# overflows, in columns 37.8 um apart), so Metal3 is held back less than in
+# the sector (103). The router stops after 10 rip-up rounds, and the top's
+# clock nets take the default rule, since its retries, each after dropping
+# the spacing rule of a few clock nets, never ended.
+export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.5 Metal3 0.3 Metal4-TopMetal1 0.1
 
 # Global-route estimates with the platform's layer values read the top's long
 # wires 1.24 times lighter than its extraction, since they give Metal5 half
