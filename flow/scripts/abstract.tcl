@@ -47,6 +47,22 @@ if { $::env(ABSTRACT_CORNER) == "slow" } {
   set file [open $views/$design.lef]
   set text [read $file]
   close $file
+
+  # Layers above the level's routing layers carry only its grid, whose shapes
+  # are all supply pins, so they are left open between the pins. The level
+  # above can then route across on them, as the top's clock trunks must
+  # cross a sector on TopMetal1.
+  set routing_top [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  if { ![regexp -indices {\n  OBS\n.*?\n  END\n} $text obs] } {
+    error "no OBS section in the abstract of $design"
+  }
+  set obstructions [string range $text {*}$obs]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if { [$layer getType] == "ROUTING" && [$layer getRoutingLevel] > $routing_top } {
+      regsub -all "\n *LAYER [$layer getName] ;\n( *RECT \[^\n\]*;\n)+" $obstructions "\n" obstructions
+    }
+  }
+  set text [string replace $text {*}$obs $obstructions]
   set file [open $views/$design.lef w]
   puts $file "# $note"
   puts -nonewline $file $text
