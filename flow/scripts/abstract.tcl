@@ -51,14 +51,22 @@ if { $::env(ABSTRACT_CORNER) == "slow" } {
   # Layers above the level's routing layers carry only its grid, whose shapes
   # are all supply pins, so they are left open between the pins. The level
   # above can then route across on them, as the top's clock trunks must
-  # cross a sector on TopMetal1.
+  # cross a sector on TopMetal1. The kit's top metal stays blocked, since it
+  # carries the grid of the level above.
   set routing_top [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set kit_top 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if { [$layer getType] == "ROUTING" } {
+      set kit_top [expr { max($kit_top, [$layer getRoutingLevel]) }]
+    }
+  }
   if { ![regexp -indices {\n  OBS\n.*?\n  END\n} $text obs] } {
     error "no OBS section in the abstract of $design"
   }
   set obstructions [string range $text {*}$obs]
   foreach layer [[ord::get_db_tech] getLayers] {
-    if { [$layer getType] == "ROUTING" && [$layer getRoutingLevel] > $routing_top } {
+    set level [$layer getRoutingLevel]
+    if { [$layer getType] == "ROUTING" && $level > $routing_top && $level < $kit_top } {
       regsub -all "\n *LAYER [$layer getName] ;\n( *RECT \[^\n\]*;\n)+" $obstructions "\n" obstructions
     }
   }
