@@ -384,7 +384,11 @@ Hand-off views
    * - ``LEVEL.gds``
      - layout, with the sectors' and the SRAMs' layouts merged in
    * - ``LEVEL.lef``
-     - abstract, pins and full obstructions on the occupied layers
+     - abstract, pins and full obstructions on the level's routing layers.
+       Above them only the supply straps lie, as pins, and the layers below
+       the kit's top metal are left open between the straps. For the
+       sector this opens TopMetal1, on which the top routes across it. The
+       top's LEF blocks every layer from Metal1 to TopMetal2.
    * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typ.lib``
      - timing models at slow (1.08 V, 125 C), fast (1.32 V, -40 C, the
        SRAMs' fast data at -55 C) and typical (1.20 V, 25 C)

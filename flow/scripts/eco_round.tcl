@@ -30,10 +30,13 @@ remove_fillers
 global_route -start_incremental
 
 # Only moves that leave every old cell on its own nets: a removed buffer, a
-# swapped pin or a clone would leave routed wire on a net that lost a pin
+# swapped pin or a clone would leave routed wire on a net that lost a pin.
+# Nor does the repair buffer: on the top its rebuffering stopped on a net
+# whose global route it could not follow to every pin (RSZ-0074), with or
+# without a fresh global route, so slow drivers are buffered below instead.
 if { $::env(ECO_REPAIR) == "setup" } {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -match_cell_footprint \
-    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_buffering
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint
 }
