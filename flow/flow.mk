@@ -96,8 +96,8 @@ endef
 flow_results = $(FLOW_BUILD)/$(1)/results
 flow_orfs_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 define flow_final_rules
-$(call flow_results,$(1))/6_final.sum: FORCE | $(FLOW_BUILD)/$(1)/12_eco.odb
-	@$$(call flow_stamp,$(FLOW_BUILD)/$(1)/12_eco.sum $(FLOW_SCRIPTS)/final.tcl \
+$(call flow_results,$(1))/6_final.sum: FORCE | $(FLOW_BUILD)/$(1)/12_eco_fix.odb
+	@$$(call flow_stamp,$(FLOW_BUILD)/$(1)/12_eco_fix.sum $(FLOW_SCRIPTS)/final.tcl \
 	  $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_COMMON) $(call flow_sdc_files,$(1)) \
 	  $(wildcard $(FLOW_ROOT)/flow/constraints/$(1).*.sdc),$$@)
 
@@ -143,6 +143,7 @@ $(call flow_stage_rules,$(1),9_cts_repair,cts_repair,8_cts)
 $(call flow_stage_rules,$(1),10_global_route,global_route,9_cts_repair)
 $(call flow_stage_rules,$(1),11_detail_route,detail_route,10_global_route)
 $(call flow_stage_rules,$(1),12_eco,eco,11_detail_route,,extract eco_round)
+$(call flow_stage_rules,$(1),12_eco_fix,eco_fix,12_eco,,extract eco_round)
 $(call flow_final_rules,$(1))
 $(call flow_check_rules,$(1))
 

@@ -1,6 +1,6 @@
 # Final database, netlist, DEF and extracted parasitics
 set ::clock_tree_built 1
-set stage_input $::env(WORK_HOME)/12_eco.odb
+set stage_input $::env(WORK_HOME)/12_eco_fix.odb
 source [file dirname [info script]]/load.tcl
 
 # Functional mode for the reports: scan_en and test_mode held low again

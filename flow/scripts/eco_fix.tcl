@@ -1,0 +1,243 @@
+# Last fixes on the ECO's database: what sign-off's electrical and clock
+# checks still find, then one more setup round on fresh parasitics
+set ::clock_tree_built 1
+set stage_input $::env(WORK_HOME)/12_eco.odb
+set stage_output $::env(WORK_HOME)/12_eco_fix.odb
+
+# A level without ECO rounds takes the ECO's database as it is
+if { ![info exists ::env(ECO_ROUNDS)] } {
+  read_db $stage_input
+  write_db $stage_output
+  exit
+}
+
+# Driver: the edits in a session of their own, then a setup round, each on
+# its input's extraction scaled to the slow corner as sign-off scales it
+if { ![info exists ::env(ECO_FIX_EDITS)] } {
+  set scripts [file dirname [info script]]
+  set edited $::env(WORK_HOME)/12_eco_fix_edits.odb
+  proc extract_slow { odb spef } {
+    set nominal [file rootname $spef]_nominal.spef
+    set ::env(EXTRACT_ODB) $odb
+    set ::env(EXTRACT_SPEF) $nominal
+    exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
+      [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
+    set input [open $nominal]
+    set output [open $spef w]
+    while { [gets $input line] >= 0 } {
+      if { [regexp {^\*C_UNIT 1 PF} $line] } {
+        set line "*C_UNIT 1.12 PF"
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    file delete $nominal
+  }
+
+  set ::env(ECO_CORNER) slow
+  set ::env(ECO_SDC) [file dirname $::env(SDC_FILE)]/$::env(DESIGN_NAME).func.sdc
+  set ::env(ECO_SPEF) $::env(WORK_HOME)/12_eco_fix_slow.spef
+
+  extract_slow $stage_input $::env(ECO_SPEF)
+  set ::env(ECO_FIX_EDITS) 1
+  set ::env(ECO_INPUT) $stage_input
+  set ::env(ECO_OUTPUT) $edited
+  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+  unset ::env(ECO_FIX_EDITS)
+
+  # The setup round routes the edited nets along with its own
+  extract_slow $edited $::env(ECO_SPEF)
+  set ::env(ECO_REPAIR) setup
+  set ::env(ECO_INPUT) $edited
+  set ::env(ECO_OUTPUT) $stage_output
+  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $scripts/eco_round.tcl \
+    >@ stdout 2>@ stderr
+  file delete $::env(ECO_SPEF)
+  exit
+}
+
+# Edits session
+set corner $::env(ECO_CORNER)
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $lib
+}
+read_db $::env(ECO_INPUT)
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file dirname [info script]]/routing.tcl
+source [file dirname [info script]]/rows.tcl
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reports $::env(WORK_HOME)/reports
+set_dont_use $::env(DONT_USE_CELLS)
+read_spef $::env(ECO_SPEF)
+set_propagated_clock [all_clocks]
+
+set before [cell_states]
+set incremental_args [incremental_route_setup]
+remove_fillers
+global_route -start_incremental
+
+# Buffers of a block's outputs
+# The ECO rounds buffer a slow driver at the driving cell's origin, which
+# for a hardened block is its south-west corner: u_sector3/cfg_ack's buffer
+# stood 1.5 mm from the pin, and the pin drove 247 fF to reach it. Such a
+# buffer moves beside its pin.
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    foreach load [[$iterm getNet] getITerms] {
+      set buffer [$load getInst]
+      if { ![string match eco_drive_* [$buffer getName]] } {
+        continue
+      }
+      lassign [$buffer getLocation] x y
+      if { abs($x - $pin_x) + abs($y - $pin_y) > 100 * $dbu } {
+        lassign [nearest_row_point $pin_x $pin_y] x y
+        $buffer setLocation $x $y
+        puts "[$buffer getName] moved beside [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+
+# Slew, capacitance and fanout of the data nets
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+repair_design -match_cell_footprint
+
+# Clock buffers over the fanout limit
+# The kit's limit of 8 binds clock nets too, which repair_design leaves
+# alone. A clock buffer with more loads gets them split west to east into
+# groups of eight at most, each behind a new buffer of its own cell at the
+# group's centre, so every load keeps the same number of levels.
+proc clock_nets { } {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] == "CLOCK" && [$net getFirstDriverInst] != "NULL" } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc add_clock_buffer { driver_net master loads name } {
+  set block [ord::get_db_block]
+  set xs 0
+  set ys 0
+  foreach load $loads {
+    lassign [$load getAvgXY] -> x y
+    set xs [expr { $xs + $x }]
+    set ys [expr { $ys + $y }]
+  }
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm X] connect $net
+  lassign [nearest_row_point [expr { $xs / [llength $loads] }] [expr { $ys / [llength $loads] }]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set split 0
+foreach net [clock_nets] {
+  set driver [$net getFirstDriverInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] -> x
+      lappend loads [list $x $iterm]
+    }
+  }
+  if { [llength $loads] <= 8 || ![string match sg13g2_buf* [[$driver getMaster] getName]] } {
+    continue
+  }
+  set groups [expr { ([llength $loads] + 7) / 8 }]
+  set size [expr { ([llength $loads] + $groups - 1) / $groups }]
+  set sorted {}
+  foreach load [lsort -real -index 0 $loads] {
+    lappend sorted [lindex $load 1]
+  }
+  for { set group 0 } { $group < $groups } { incr group } {
+    add_clock_buffer $net [$driver getMaster] [lrange $sorted [expr { $group * $size }] \
+      [expr { ($group + 1) * $size - 1 }]] eco_clock_split_$split
+    incr split
+  }
+  puts "[$driver getName]: [llength $loads] clock loads split over $groups buffers"
+}
+
+# Clock leaves that reach far
+# A leaf of the tree may clock a register far from the rest of its sinks,
+# as the two registers in the strip 1.2 mm above their leaf buffer, whose
+# clock edge then missed the slew limit. Register clock pins more than
+# 400 um from their leaf's driver get a buffer of the driver's cell beside
+# them. Buffer inputs are left alone: the sectors' clock pins hang on long
+# nets by design.
+set far_leaves 0
+foreach net [clock_nets] {
+  set driver [$net getFirstDriverInst]
+  if { ![string match sg13g2_buf* [[$driver getMaster] getName]] } {
+    continue
+  }
+  lassign [[$driver findITerm X] getAvgXY] -> driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] != "CLK" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] -> x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > 400 * $dbu } {
+      lappend far $iterm
+    }
+  }
+  if { [llength $far] > 0 } {
+    add_clock_buffer $net [$driver getMaster] $far eco_clock_far_$far_leaves
+    puts "[$net getName]: [llength $far] register clock pins over 400 um from [$driver getName], buffered"
+    incr far_leaves
+  }
+}
+
+# Only new and resized cells move while they are legalized
+set moving [changed_cells $before]
+set locked {}
+foreach inst [$block getInsts] {
+  if { $inst ni $moving && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net of a new, resized or moved cell loses its wires here and is
+# routed in the setup round that follows
+set cells 0
+foreach inst [changed_cells $before] {
+  puts "ECO cell [$inst getName] ([[$inst getMaster] getName])"
+  incr cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "ECO edits: $cells cells"
+global_route -end_incremental {*}$incremental_args -congestion_report_file $reports/12_fix_congestion.rpt
+check_placement
+global_connect
+write_db $::env(ECO_OUTPUT)
