@@ -8,9 +8,10 @@ It has one supply, two clocks (``clk`` at 133.3 MHz and ``reg_clk`` at
 20 MHz), two resets and 345 signal pins on three edges. The function and
 the registers are in ``doc/interface.rst`` and the design in
 ``doc/spec.rst``. Every measured figure names the run that made it. The
-top's floorplan was redone for the release at commit 939e279, and the top
-has not yet been routed from it. Figures that only the routed release build
-can give are shown as (figure from the release build).
+top's floorplan was redone at commit 939e279, and the figures marked "build
+of 7b827b8" come from the top routed on it and its sign-off run. That top is
+not signed off: it misses setup and some slew and capacitance limits (see
+`Open items`_), so the views describe a block that is not yet final.
 
 
 Outline and pins
@@ -131,19 +132,19 @@ into 2% inside a sector and 1% in the top.
    * - part
      - share
      - measured at 6ec81a8 (``runs/2026-12-22-clean-rebuild.rst``)
-     - release build
+     - build of 7b827b8 (``runs/2026-12-23-top-route.rst``)
    * - sector, from its TopMetal1 pins
      - 2%
      - 0.172% (2.1 mV), sector sign-off
-     - (figure from the release build)
+     - 0.16% (1.95 mV, ``VSS``), sector sign-off
    * - top, from the feed points
      - 1%
      - 0.284% (3.4 mV), top sign-off
-     - (figure from the release build)
+     - 0.28% (3.32 mV, ``VSS``; ``VDD`` 0.27%), top sign-off
    * - block, the two added
      - 3%
      - 0.456%, ``make check-ir-split``
-     - (figure from the release build)
+     - 0.439%, ``make check-ir-split``
 
 Sign-off gives 19.0 mW for a sector on the bench workload (sector sign-off,
 508ce88 and 6ec81a8) and 124.4 mW for the top (top sign-off, 6ec81a8,
@@ -172,6 +173,10 @@ register port's flops, reached through the mux, are brought to the core
 registers' mean at the slow corner
 (``runs/2026-12-22-top-wire-model-and-test-clock.rst``).
 
+The figures below are those of the build of 7b827b8 (hand-off views and
+top sign-off). The timing model writes no tree arc for ``reg_clk``, whose
+registers lie behind the test clock mux.
+
 .. list-table:: Clock tree as seen from the pins
    :header-rows: 1
 
@@ -179,14 +184,17 @@ registers' mean at the slow corner
      - ``clk``
      - ``reg_clk``
    * - insertion delay, slow Liberty view (``max_clock_tree_path``)
-     - (figure from the release build)
-     - (figure from the release build)
+     - 3.087 ns
+     - not in the view
    * - insertion delay, fast Liberty view (``max_clock_tree_path``)
-     - (figure from the release build)
-     - (figure from the release build)
+     - 1.534 ns
+     - not in the view
+   * - shortest path in the tree, slow and fast views (``min_clock_tree_path``)
+     - 0.990 and 0.538 ns
+     - not in the view
    * - skew at the registers, slow corner, top sign-off
-     - (figure from the release build)
-     - (figure from the release build)
+     - 0.597 ns, with a mean latency of 3.20 ns
+     - not reported apart
 
 Port budgets
 ~~~~~~~~~~~~
@@ -423,25 +431,26 @@ release it signs off with.
 Open items
 ----------
 
-- Outline. The top has not yet been routed from the floorplan of commit
-  939e279, so ``make check-outline`` has no database, the top's hand-off
-  views have not been made, and every figure marked (figure from the
-  release build) waits for that build.
+- Sign-off. The top of 7b827b8 is routed and clean in routing, LVS and
+  the sign-off antenna check, but misses setup by 1.062 ns in func and
+  mbist at the slow corner (25 endpoints, worst from ``u_sector3/cfg_ack``
+  into the register read data) and the slew or capacitance limit on ten
+  pins, among them ``u_snap1`` ``A_BIST_ADDR[5]`` at 0.771 ns against
+  0.595 ns. Its views are those of a block that is not signed off
+  (``runs/2026-12-23-top-route.rst``).
 - Area. The die, 5.054 mm2, is larger than the area goal of 4.5 mm2. At
   the goal the east strip would be 193 um wide for about 816 wires and the
   band's rows 77% full, and global routing overflowed
   (``runs/2026-12-22-top-outline.rst``).
 - Antennas. The kit's antenna deck with diode credit removed, which the
-  sign-off command does not run, reported 66 markers on the top signed off
-  at 6ec81a8 (Metal3 to TopMetal2), with cumulative ratios of 200.1 to 246.9
-  against 200 (``runs/2026-12-22-clean-rebuild.rst``). ``make signoff`` now
-  runs that deck as ``make antenna-strict``, which traces each marker to its
-  net and fails above a ratio of 220. On the rebuilt sector it lists three
-  nets (205 to 219) and none above 220 (commit 0be03a5). The top has not
-  been run through it.
-- Sector clock offset. Flat timing puts the sectors' registers ahead of the
-  top's, within the 0.5 ns allowed. Whether the views' insertion delay or a
-  later shift of the top's mean causes it is not known
-  (``runs/2026-12-22-flat-timing.rst``).
+  sign-off command does not run, is run by ``make antenna-strict``. On the
+  top of 7b827b8 it fails on one net, ``net22212`` into ``u_snap1``
+  ``A_BIST_ADDR[4]``, at a cumulative ratio of 240.4 on Metal4 against 200,
+  and lists ``net21957`` into ``A_DIN[2]`` at 205.2 and the sectors' three
+  nets at 205 to 219. The top's SRAM inputs get no diode yet.
+- Sector clock offset. Flat timing of 7b827b8 puts the sectors' registers
+  0.34 to 0.58 ns ahead of the top's at the slow corner and 0.08 to 0.21 ns
+  at the fast one. ``u_sector2`` is beyond the 0.5 ns allowed, and the
+  offset also gives a 0.022 ns hold miss on ``scan_in[13]`` in flat timing.
 - Scan capture. Shift is the only test-mode timing, and the records hold no
   test patterns.

@@ -329,3 +329,48 @@ and hold at the fast corner with minimum RC. Area is the die.
      - not run
      - 1,835.52 x 2,753.52
      - ``2026-12-22-top-outline.rst``
+   * - top, global-route adjustments judged on the tree-repaired database
+     - 44978c7 database, Metal3 0.4 and 0.3
+     - ``bbv_top``
+     - global route
+     - -1.87, -1.91 (flow, ``scan_en`` free)
+     -
+     - not run
+     - 395 (0.4), 103 (0.3)
+     - not run
+     - 1,835.52 x 2,753.52
+     - ``2026-12-23-top-route.rst``
+   * - top, registers facing the upper sectors held at the strip's foot
+     - 9ab8a9e with a floorplan change, dropped
+     - ``bbv_top``
+     - tree repair, stopped
+     - -1.10 (after the tree)
+     - -7.40
+     - +0.10 (flow)
+     - not run
+     - not run
+     - 1,835.52 x 2,753.52
+     - ``2026-12-23-top-route.rst``
+   * - top routed, full build
+     - 1d23569
+     - ``bbv_top``
+     - sign-off, stopped before DRC
+     - -0.830 (func, mbist)
+     - -4.62
+     - pass
+     - 96
+     - 0 router markers
+     - 1,835.52 x 2,753.52
+     - ``2026-12-23-top-route.rst``
+   * - top with the last ECO stage
+     - 7b827b8
+     - ``bbv_top``
+     - sign-off
+     - -1.062 (func, mbist)
+     - -10.37
+     - pass
+     - 96
+     - 0 router markers; sign-off DRC in the record
+     - 1,835.52 x 2,753.52
+     - ``2026-12-23-top-route.rst``
+

@@ -9,41 +9,46 @@ prescaled veto word and a cluster summary. It has 18 SRAMs with March C-
 MBIST, 20 scan chains and a request/acknowledge register port on its own
 clock.
 
-![bbv_top placed on the 1.5 floorplan](runs/bbv_top_placed.png)
+![bbv_top routed on the 1.5 floorplan](runs/bbv_top_routed.png)
 
-The top's floorplan was redone so that the die is 1.5 times as tall as it
-is wide (1,835.52 x 2,753.52 um): the sectors are stacked on the west, the
-buses come down an east strip, and the top's logic lies in a band south of
-the stack (`doc/spec.rst`, Floorplan; `runs/2026-12-22-top-outline.rst`).
-The picture above is the top placed on this floorplan at 410fb24. The
-earlier top, 1.04 times as tall as wide, was signed off at 6ec81a8
-(`runs/bbv_top_routed.png`). The sector was rebuilt on the changed RTL
-and budgets and is signed off again at 74291b8. The top is placed on the new
-floorplan but not yet routed, so it is not signed off. Figures below name the build they come from.
+The die is 1.5 times as tall as it is wide (1,835.52 x 2,753.52 um): the
+sectors are stacked on the west, the cluster buses come down an east strip,
+and the top's logic lies in a band south of the stack (`doc/spec.rst`,
+Floorplan). The picture is the routed top, built from commit 7b827b8.
+
+**Not signed off.** `bbv_sector` is signed off (SIGNOFF PASS, also with
+`--release`). The routed `bbv_top` of 7b827b8 misses setup by 1.06 ns on 25
+endpoints in func and mbist at the slow corner, and slew or capacitance on
+ten pins, so its sign-off fails. Causes and the next fixes are in
+`runs/2026-12-23-top-route.rst` and under Status below. The figures in the
+table come from the builds named in its last column. Release 1.0 has not
+been cut.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | maps judged | one every 72 cycles | 72.0 cycles a map | bench `workload` |
 | latency, last link word to veto | at most 33 cycles | 30 cycles | bench, every run |
-| MBIST, all 18 instances | at most 6,000 cycles | 5,154 cycles, 18 of 18 pass, also on the routed netlists of both levels | bench `mbist`; `runs/memory_test_report.rst`, `tb/gls` at 6ec81a8 |
+| MBIST, all 18 instances | at most 6,000 cycles | 5,154 cycles, 18 of 18 pass, also on the routed netlists of both levels | bench `mbist`; `make mbist-gls memory-report`, build of 7b827b8 |
 | size | about 82,000 cells, 18 SRAMs | 82,923 cells after synthesis (4 x 8,751 + 47,919), 18 SRAMs; 12,039 placed a sector | `runs/2026-12-21-first-synthesis.rst`, sector sign-off |
-| `bbv_sector` setup, all modes, slow corner, max RC | no violation | +0.041 ns (func, mbist); +25.9 ns (shift) | sector sign-off, build of 410fb24 |
-| `bbv_sector` hold, all modes, fast corner, min RC | no violation | +0.052 ns | sector sign-off, build of 410fb24 |
-| `bbv_sector` DRC, LVS, antennas, slew | clean | clean; the strict antenna deck lists 3 nets at 205 to 219, none above 220 | sector sign-off and `make antenna-strict`, build of 410fb24 (`runs/2026-12-22-sector-rebuild.rst`) |
-| `bbv_sector` static IR drop | 2% (sector's share of 3%) | 0.16% | sector sign-off, build of 410fb24 |
-| `bbv_sector` clock | tree built, ports near the mean | latency 1.48 ns, skew 0.18 ns, port skew 0.15 ns | sector sign-off, build of 410fb24 |
-| `bbv_top` setup, slow corner, max RC | no violation | +0.064 ns in func and mbist (pair tests); +8.22 ns in shift | top sign-off, 6ec81a8 (earlier floorplan) |
-| `bbv_top` hold, fast corner, min RC | no violation | +0.052 ns in shift (register port to snapshot read data); +0.072 ns in func and mbist | top sign-off, 6ec81a8 (earlier floorplan) |
-| `bbv_top` slew, capacitance, fanout | Liberty limits, fanout 8 | pass | top sign-off, 6ec81a8 (earlier floorplan) |
-| `bbv_top` routing, antennas, equivalence, crossings | clean | router markers 0, antennas clean, equiv and rtl pass, crossings pass | top sign-off, 6ec81a8 (earlier floorplan) |
-| `bbv_top` DRC, LVS | clean | clean | top sign-off, 6ec81a8 (earlier floorplan) |
-| `bbv_top` static IR drop | 1% (top's share of 3%) | 0.28% on VDD, 0.25% on VSS; 0.456% with the sector's 0.172% of the 3% (`make check-ir-split`) | top sign-off, 6ec81a8 (earlier floorplan) |
-| flat timing across both levels, three modes | no violation | setup +0.064 ns (func, mbist), hold +0.009 ns (every mode, fast, on `scan_in[16]`); across the sector boundary setup +0.178 ns, hold +0.024 ns | `runs/2026-12-22-clean-rebuild.rst` |
-| top clock at the sectors | sector registers at the top's mean | 0.30 to 0.45 ns early at the slow corner in flat timing, inside the 0.5 ns allowed | flat timing, 6ec81a8 |
-| partition starting utilization | 54% | 54.0% | sector floorplan |
-| outline | about 1.5 times as tall as wide | 1,835.52 x 2,753.52 um, 1.500 (5.054 mm2, goal 4.5 mm2 not met) | top floorplan, 939e279 |
+| `bbv_sector` setup, all modes, slow corner, max RC | no violation | +0.041 ns (func, mbist); +25.9 ns (shift) | sector sign-off, build of 7b827b8 (sector unchanged since 410fb24) |
+| `bbv_sector` hold, all modes, fast corner, min RC | no violation | +0.052 ns | sector sign-off, build of 7b827b8 |
+| `bbv_sector` DRC, LVS, antennas, slew | clean | clean; the strict antenna deck lists 3 nets at 205 to 219, none above 220 | sector sign-off; `make antenna-strict` at 410fb24 (`runs/2026-12-22-sector-rebuild.rst`) |
+| `bbv_sector` static IR drop | 2% (sector's share of 3%) | 0.16% | sector sign-off, build of 7b827b8 |
+| `bbv_sector` clock | tree built, ports near the mean | latency 1.48 ns, skew 0.18 ns, port skew 0.15 ns | sector sign-off |
+| `bbv_top` setup, slow corner, max RC | no violation | **-1.062 ns** in func and mbist (25 endpoints, from `u_sector3/cfg_ack` to the register read data); +8.37 ns in shift | top sign-off, build of 7b827b8 |
+| `bbv_top` hold, fast corner, min RC | no violation | +0.043 ns in shift; +0.088 ns in func and mbist | top sign-off, build of 7b827b8 |
+| `bbv_top` slew, capacitance, fanout | Liberty limits, fanout 8 | **fail**: slew on 8 pins (worst `u_snap1` `A_BIST_ADDR[5]`, 0.771 ns against 0.595), 310 and 307 fF on two buffers against 300 | top sign-off, build of 7b827b8 |
+| `bbv_top` clock tree | slew 150 ps (typical), fanout 8 | pass | top sign-off, build of 7b827b8 |
+| `bbv_top` routing, antennas, LVS | clean | router markers 0, antennas clean, LVS clean | top sign-off, build of 7b827b8 |
+| `bbv_top` DRC | clean | clean (the kit's deck, 3,520 s) | top sign-off, build of 7b827b8 |
+| `bbv_top` clock | tree built | mean latency 3.20 ns, skew 0.60 ns, port skew 0.20 ns | top sign-off, build of 7b827b8 |
+| `bbv_top` static IR drop | 1% (top's share of 3%) | 0.27% on VDD (3.30 mV), 0.28% on VSS (3.32 mV), fed at the 72 and 74 strap ends of `signoff/bbv_top.sources.toml`; 0.439% with the sector's 0.162% (`make check-ir-split`, pass) | top sign-off, build of 7b827b8 |
+| flat timing across both levels, three modes | no violation | **fail**: setup -0.900 ns in func and mbist at slow (the `cfg_ack` path); hold -0.022 ns at fast in every mode, from `scan_in[13]` to a top scan flop, whose input budget counts from a `u_sector0` register that the flat tree clocks 0.33 ns before the top's; `u_sector2`'s registers 0.578 ns ahead of the top's at slow, beyond the 0.5 ns allowed | `make flat-timing`, build of 7b827b8 |
+| outline | about 1.5 times as tall as wide | 1,835.52 x 2,753.52 um, 1.500 (`make check-outline` on the final database); 5.054 mm2, goal 4.5 mm2 not met | build of 7b827b8 |
 | channels between partitions | at most 40 um | 30 um | top floorplan |
-| scan chains | 4 a partition and 4 at the top, within 10% | 20 chains of 502 to 504 flops (0.4%), shifted on the routed netlists of both levels | `tb/gls`, 6ec81a8 |
+| scan chains | 4 a partition and 4 at the top, within 10% | 20 chains of 502 to 503 flops (0.2%), shifted on the routed netlists | `make scan-sim`, build of 7b827b8 |
+| four-state after reset | no control output unknown | pass | `make four-state`, build of 7b827b8 |
+| partition starting utilization | 54% | 54.0% | sector floorplan |
 | coverage | 90% of lines and branches | top 99.3% lines, 99.1% branches; sector 99.5%, 99.0% | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7%, 75%; sector 90%, 95% | `runs/2026-12-21-mutants.rst` |
 
@@ -51,32 +56,45 @@ floorplan but not yet routed, so it is not signed off. Figures below name the bu
 
 Closed: specification, interface and design review (`doc/`, with a review
 of the 1.5 floorplan, rows 19 to 28); reference model and generated cases;
-the RTL of both levels at full size with `CLUSTERS_PER_SECTOR` = 4, frozen,
-with `port_running` and `row_mod3`'s unreachable arm removed (`doc/spec.rst`,
-RTL freeze); the self-checking bench (eleven runs) with coverage and mutants
-above their bars at both levels on that RTL; constraints per mode and level;
-the sector rebuilt and signed off again with its control inputs' minimum at
-0.08 ns; the flow from synthesis to GDS at both levels; the hand-off views
-with standalone SDC and their check, the budgets table, the outline check
-and the strict antenna deck, each shown failing on a broken input; CI on the
-placed sector's views.
+the RTL of both levels at full size with `CLUSTERS_PER_SECTOR` = 4, frozen;
+the self-checking bench (eleven runs) with coverage and mutants above their
+bars at both levels; constraints per mode and level; the sector, signed off
+(also with `signoff run --release`); the top placed, routed and streamed on
+the 1.5 floorplan with no router marker; the top's outline check; the scan
+shift through all 20 chains, the four-state run and MBIST with the memory
+report on the routed netlists; the hand-off views of both levels with their
+standalone SDC, which read cleanly in a plain timer (`make handoff
+check-handoff-sdc`), and the sector's budgets table (`make budgets`); CI on
+the placed sector's views.
 
 Open:
-- the top on the 1.5 floorplan is not routed, so it is not signed off. Its
-  build at 410fb24 reached detailed routing (global route 567 overflows,
-  worst register path -0.58 ns by the flow's estimate before the ECO
-  rounds). Routing was stopped after eight rounds at 3,054 markers, most of
-  them shorts at the south-east corner of `u_sector3`, where the cluster
-  buses turn west into the band (`runs/2026-12-22-top-outline.rst`). The
-  floorplan now keeps the band's top under that corner free of cells, which
-  took the corner's global-route overflow from 188 to 25. Its full build
-  (44978c7) reached global routing with 401 overflows, 27 at the corner and
-  most of the rest above the snapshot SRAMs' pins, and is not yet routed;
+- top setup, -1.062 ns. The worst path starts at `u_sector3/cfg_ack`, which
+  drives 407 fF because three antenna diodes on its net stayed 1.5 mm away
+  when the last ECO stage moved the net's buffer beside the pin. The fix
+  belongs in the ECO rounds' slow-driver buffering, which places a block
+  output's buffer at the block's origin. Behind it, the top's clock tree
+  puts registers west of x = 600 um about 0.35 ns ahead of those east of it,
+  which the pair tests and the register read paths pay for;
+- top slew on eight pins and capacitance on two: two `u_snap1` inputs
+  (`A_BIST_ADDR[5]` at 0.771 ns against 0.595), the `cfg_ack` net's buffer
+  and its three diodes, a cluster input register and one gate, and two
+  repair buffers at 307 and 310 fF against 300, all left by the last
+  stage's `repair_design`;
+- the strict antenna deck on the top fails on one net, `net22212` into
+  `u_snap1` `A_BIST_ADDR[4]`, at 240.4 on Metal4 (above 220), and lists
+  `net21957` into `u_snap1` `A_DIN[2]` at 205.2 and the sectors' 3 nets
+  (12 copies) at 205 to 219. The top's SRAM inputs get no diode, and the
+  router's own check credits a driver that only a higher metal joins, so it
+  passed them. Diodes beside the top's SRAM inputs at global routing, as the
+  sector pins have, are the fix;
+- flat timing fails on the same setup path, on the sector clock offset
+  (`u_sector2` 0.578 ns ahead of the top's registers at slow, against
+  0.5 ns), and by 0.022 ns of hold on `scan_in[13]`, which follows from that
+  offset (`make flat-timing`, build of 7b827b8);
 - the die area: 5.054 mm2 against the goal of 4.5 mm2 (`signoff/pending`);
-  at the goal the strip and the band cannot carry the top's wires and cells;
-- flat timing, the IR split, the gate-level runs, the hand-off of the top
-  and the strict antenna deck on the top wait for the routed top;
-- `make signoff` has not been run as one command;
+- `make signoff` has not been run as one command from a clean checkout, and
+  `signoff run --release` has not been run on the top, which has open items;
+  release 1.0 waits for both;
 - the top's floorplan check in CI no longer sees the pins, which the top
   places in global placement; they are checked on the placed database.
 
@@ -102,8 +120,9 @@ its floorplan is checked, and `signoff run --early` runs on its netlist with
 the same views. The placed views have ideal clocks and placement parasitics,
 so their timing is an estimate and they serve only these checks. CI does not
 route the sector, and every sign-off build reads the routed sector's views
-in `build/bbv_sector/abstract/`. A dry run on a clean clone with an empty
-HOME took 5.5 minutes, most of it in the top's mutant runs.
+in `build/bbv_sector/abstract/`. A dry run of `.ci/run` at 7b827b8 on a
+clean clone with an empty HOME took 6.3 minutes, most of it in the top's
+mutant runs.
 
 `make signoff` builds both levels from their sources to GDS, writes the
 hand-off views and checks their constraints, tables the sector's budgets,
