@@ -2,8 +2,8 @@ Top on the 1.5 floorplan: global-route room, the clock trunk and the route
 ==========================================================================
 
 The build with room for the turn (44978c7) reached global routing with 401
-overflows, and this record follows it to a routed database. All runs are at
-8 threads.
+overflows, and this record follows it to a routed database. The builds ran
+at 8 threads, the judgements at 3.
 
 Columns under the straps
 ------------------------
@@ -20,7 +20,8 @@ pins up to y = 600 um::
 
 Each such cell holds one of the top's TopMetal1 straps (VDD at 1,037.9 to
 1,040.1 um, VSS at 1,075.7 um, and so on every 37.8 um), whose via stacks to
-the Metal1 rails take about three of the 25 horizontal tracks. Across a cut
+the Metal1 rails leave a capacity of 22 there, against about 25 that the
+layers' tracks and adjustments give elsewhere (our estimate). Across a cut
 at x = 1,100 um the band carries about 2,000 nets, 699 of them branches of the
 cluster input registers' nets towards the pair tests, so the demand is about
 the capacity all along x = 1,000 to 1,300 um, and the strap columns tip it
@@ -97,8 +98,8 @@ ECO rounds can size.
 Detailed routing
 ----------------
 
-Detailed routing of that database (c42a006 inputs, the same database as
-939bc46) took 45 minutes and ended clean. Its rounds::
+Detailed routing of that build (inputs of 939bc46, which c42a006 leaves
+unchanged) took 45 minutes and ended clean. Its rounds::
 
     30,314  11,751  11,851  869  129  74  74  0
 
@@ -205,6 +206,20 @@ path::
 
     4  407.2696  2.5691  3.7443  5.0321 ^ u_sector3/cfg_ack (bbv_sector)
     2  136.4498  0.2822  0.9284  5.9605 ^ eco_drive_buffer_722674/X (sg13g2_buf_4)
+
+The verdict, with the pending list as it stood before this record::
+
+    PASS  clocks       24 of 24 items passed, 440 s
+    PASS  ir           2 of 2 items passed, 575 s
+    PASS  lvs          11 of 11 items passed, 788 s
+    PASS  drc          3 of 3 items passed, 3520 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL bbv_top (not signed off): 27 passed; failed: routing, slack, electrical; open: goals
+
+``routing`` failed only because its pending row no longer had anything
+under it; the row is gone. The clock items, which failed on the first
+sign-off, pass after the stage's fanout split and far-leaf buffer, and the
+IR drop is 0.28% (0.439% with the sector, ``make check-ir-split``).
 
 The buffer now stands at the pin (1,532.6, 982.8 um), but the pin still
 drives 407 fF. Its net keeps three antenna diodes (``ANTENNA_157`` to
