@@ -278,5 +278,17 @@ clock reaches at 1.128 ns against 1.453 ns at the capture flop (fast
 corner). It is the sector clock offset again, which the top's sign-off,
 reading the sector through its view, does not see.
 
+Release bars
+------------
+
+``signoff run --release`` in folders of their own, on the same builds::
+
+    SIGNOFF PASS bbv_sector: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF FAIL bbv_top (not signed off): 29 passed; failed: slack, electrical, goals; not applicable: frozen, faults
+
+On the top every failure is one of the pending rows, which the release bars
+do not excuse. Its DRC took 885 s in this run against 3,520 s in the
+recorded one, which shared the machine with the ECO stage's runs.
+
 Not run in this record: a tree built with the sector clock pins as sinks,
 and a top floorplan with the clk pin nearer the band's centre.

@@ -92,9 +92,11 @@ Open:
   0.5 ns), and by 0.022 ns of hold on `scan_in[13]`, which follows from that
   offset (`make flat-timing`, build of 7b827b8);
 - the die area: 5.054 mm2 against the goal of 4.5 mm2 (`signoff/pending`);
-- `make signoff` has not been run as one command from a clean checkout, and
-  `signoff run --release` has not been run on the top, which has open items;
-  release 1.0 waits for both;
+- `make signoff` has not been run as one command from a clean checkout.
+  `signoff run --release` on the top of 7b827b8 ends in SIGNOFF FAIL with
+  29 checks passed and only the open items failing (slack, electrical and
+  the area goal); on the sector it ends in SIGNOFF PASS. Release 1.0 waits
+  for a top that passes and for that one-command run;
 - the top's floorplan check in CI no longer sees the pins, which the top
   places in global placement; they are checked on the placed database.
 
