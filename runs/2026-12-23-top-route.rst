@@ -278,6 +278,29 @@ clock reaches at 1.128 ns against 1.453 ns at the capture flop (fast
 corner). It is the sector clock offset again, which the top's sign-off,
 reading the sector through its view, does not see.
 
+Diodes off the moved buffer's net
+---------------------------------
+
+The last stage now also takes off a moved buffer's net every diode more than
+100 um from the pin (the commit after e82d6ff). It was judged in a scratch
+run of the stage on the same ECO database at 4 threads, measured like
+sign-off (nominal extraction scaled by 1.12, slow corner, func constraints),
+a measurement that gives -1.06 ns and -10.37 ns on the build of 7b827b8, as
+sign-off did::
+
+    ANTENNA_159 taken off eco_drive_722668
+    ANTENNA_158 taken off eco_drive_722668
+    ANTENNA_157 taken off eco_drive_722668
+    worst slack max -0.84
+    tns max -2.97
+    u_matcher.pair_matched[11]$_DFFE_PP_/D    9.66   10.50   -0.84 (VIOLATED)
+    u_matcher.pair_matched[33]$_DFFE_PP_/D    9.65   10.05   -0.41 (VIOLATED)
+
+The register read paths then pass, and the worst paths are pair tests, where
+the band's clock skew lies. ``u_snap1/A_BIST_ADDR[5]`` (0.77 ns) and the two
+buffers (307 and 310 fF) stay over. That database was not signed off, and
+no build of the commit with this change was made.
+
 Release bars
 ------------
 
@@ -288,7 +311,8 @@ Release bars
 
 On the top every failure is one of the pending rows, which the release bars
 do not excuse. Its DRC took 885 s in this run against 3,520 s in the
-recorded one, which shared the machine with the ECO stage's runs.
+recorded one, which shared the machine with the other checks and a CI
+dry run.
 
 Not run in this record: a tree built with the sector clock pins as sinks,
 and a top floorplan with the clk pin nearer the band's centre.

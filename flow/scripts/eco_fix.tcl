@@ -104,6 +104,20 @@ foreach inst [$block getInsts] {
         lassign [nearest_row_point $pin_x $pin_y] x y
         $buffer setLocation $x $y
         puts "[$buffer getName] moved beside [$inst getName]/[[$iterm getMTerm] getName]"
+
+        # Diodes that guarded the long wire to the old place go with it,
+        # or the pin keeps driving that wire
+        foreach other [[$iterm getNet] getITerms] {
+          set diode [$other getInst]
+          if { [[$diode getMaster] getName] != "sg13g2_antennanp" } {
+            continue
+          }
+          lassign [$diode getLocation] diode_x diode_y
+          if { abs($diode_x - $pin_x) + abs($diode_y - $pin_y) > 100 * $dbu } {
+            puts "[$diode getName] taken off [[$iterm getNet] getName]"
+            odb::dbInst_destroy $diode
+          }
+        }
       }
     }
   }

@@ -70,11 +70,13 @@ the placed sector's views.
 Open:
 - top setup, -1.062 ns. The worst path starts at `u_sector3/cfg_ack`, which
   drives 407 fF because three antenna diodes on its net stayed 1.5 mm away
-  when the last ECO stage moved the net's buffer beside the pin. The fix
-  belongs in the ECO rounds' slow-driver buffering, which places a block
-  output's buffer at the block's origin. Behind it, the top's clock tree
-  puts registers west of x = 600 um about 0.35 ns ahead of those east of it,
-  which the pair tests and the register read paths pay for;
+  when the last ECO stage moved the net's buffer beside the pin. The stage
+  now takes such diodes off; on a scratch run of it the worst path became a
+  pair test at -0.84 ns (TNS -10.37 to -2.97 ns), not signed off and not yet
+  built by `make`. The root fix belongs in the ECO rounds' slow-driver
+  buffering, which places a block output's buffer at the block's origin.
+  Behind it, the top's clock tree puts registers west of x = 600 um about
+  0.35 ns ahead of those east of it, which the pair tests pay for;
 - top slew on eight pins and capacitance on two: two `u_snap1` inputs
   (`A_BIST_ADDR[5]` at 0.771 ns against 0.595), the `cfg_ack` net's buffer
   and its three diodes, a cluster input register and one gate, and two
