@@ -282,7 +282,7 @@ Diodes off the moved buffer's net
 ---------------------------------
 
 The last stage now also takes off a moved buffer's net every diode more than
-100 um from the pin (the commit after e82d6ff). It was judged in a scratch
+100 um from the pin (b586619). It was judged in a scratch
 run of the stage on the same ECO database at 4 threads, measured like
 sign-off (nominal extraction scaled by 1.12, slow corner, func constraints),
 a measurement that gives -1.06 ns and -10.37 ns on the build of 7b827b8, as
