@@ -46,13 +46,19 @@ if { ![info exists ::env(ECO_FIX_EDITS)] } {
   exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
   unset ::env(ECO_FIX_EDITS)
 
-  # The setup round routes the edited nets along with its own
-  extract_slow $edited $::env(ECO_SPEF)
+  # Two setup rounds, since the first one's new wires are only seen by the
+  # second one's extraction
   set ::env(ECO_REPAIR) setup
-  set ::env(ECO_INPUT) $edited
-  set ::env(ECO_OUTPUT) $stage_output
-  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $scripts/eco_round.tcl \
-    >@ stdout 2>@ stderr
+  set input $edited
+  foreach round {1 2} {
+    extract_slow $input $::env(ECO_SPEF)
+    set ::env(ECO_INPUT) $input
+    set ::env(ECO_OUTPUT) $::env(WORK_HOME)/12_eco_fix_setup_$round.odb
+    exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $scripts/eco_round.tcl \
+      >@ stdout 2>@ stderr
+    set input $::env(ECO_OUTPUT)
+  }
+  file copy -force $input $stage_output
   file delete $::env(ECO_SPEF)
   exit
 }
@@ -124,8 +130,95 @@ foreach inst [$block getInsts] {
 }
 
 # Slew, capacitance and fanout of the data nets
+# The margins leave room for the setup rounds, which size loads up.
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
+
+# Long wires
+# repair_design buffers a long net next to its driver, so a far load still
+# hangs on most of the wire: u_snap1's BIST address pins stood 850 to
+# 1,150 um from their buffers, one of them 0.77 ns slow and another over the
+# antenna ratio without diode credit. A net that still breaks a slew or
+# capacitance limit, and a net that reaches an SRAM input from more than
+# 400 um, gets a buffer halfway to its far loads, which then drives them.
+proc far_loads { net } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return {}
+  }
+  lassign [$driver getAvgXY] -> driver_x driver_y
+  set loads {}
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] -> x y
+      set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+      set reach [expr { max($reach, $distance) }]
+      lappend loads [list $distance $iterm]
+    }
+  }
+  set far {}
+  foreach load $loads {
+    if { [lindex $load 0] > $reach / 2 } {
+      lappend far [lindex $load 1]
+    }
+  }
+  return [list $driver $reach $far]
+}
+
+set long_nets {}
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+foreach line [split $violations \n] {
+  if { [regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] } {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+    if { $net ni $long_nets } {
+      lappend long_nets $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isInputSignal] && $net != "NULL" && $net ni $long_nets } {
+      lassign [far_loads $net] driver reach
+      if { $driver != "" && $reach > 400 * $dbu } {
+        lappend long_nets $net
+      }
+    }
+  }
+}
+
+set wire_buffers 0
+foreach net $long_nets {
+  lassign [far_loads $net] driver reach far
+  if { $driver == "" || $reach < 300 * $dbu } {
+    continue
+  }
+  lassign [$driver getAvgXY] -> driver_x driver_y
+  set xs 0
+  set ys 0
+  set pins {}
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] -> x y
+    set xs [expr { $xs + $x }]
+    set ys [expr { $ys + $y }]
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set x [expr { ($driver_x + $xs / [llength $far]) / 2 }]
+  set y [expr { ($driver_y + $ys / [llength $far]) / 2 }]
+  lassign [nearest_row_point $x $y] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name eco_wire_buffer_$wire_buffers -net_name eco_wire_$wire_buffers
+  puts [format "%s: %.0f um, %d far loads buffered" [$net getName] [expr { $reach / double($dbu) }] [llength $far]]
+  incr wire_buffers
+}
+puts "Long wires buffered: $wire_buffers"
 
 # Clock buffers over the fanout limit
 # The kit's limit of 8 binds clock nets too, which repair_design leaves
@@ -252,6 +345,24 @@ foreach inst [changed_cells $before] {
 }
 puts "ECO edits: $cells cells"
 global_route -end_incremental {*}$incremental_args -congestion_report_file $reports/12_fix_congestion.rpt
+
+# The edits are routed here, so that the setup round's extraction sees their
+# wires: left to that round, a new fanout buffer of the smallest size drove
+# 297 fF unseen and cost the pair tests 0.5 ns
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 check_placement
 global_connect
+detailed_route -output_drc $reports/12_fix_route_drc.rpt -verbose 1
+set round 0
+while { [check_antennas -report_file $reports/12_fix_antennas_$round.rpt] && $round < 3 } {
+  remove_fillers
+  repair_antennas sg13g2_antennanp
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+  global_connect
+  detailed_route -output_drc $reports/12_fix_route_drc.rpt -verbose 1
+  incr round
+}
+if { ![design_is_routed] } {
+  error "nets are left unrouted"
+}
 write_db $::env(ECO_OUTPUT)
