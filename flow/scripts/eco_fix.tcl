@@ -129,96 +129,88 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Slew, capacitance and fanout of the data nets
-# The margins leave room for the setup rounds, which size loads up.
+# Nets over a slew or capacitance limit on the extracted wires
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
-
-# Long wires
-# repair_design buffers a long net next to its driver, so a far load still
-# hangs on most of the wire: u_snap1's BIST address pins stood 850 to
-# 1,150 um from their buffers, one of them 0.77 ns slow and another over the
-# antenna ratio without diode credit. A net that still breaks a slew or
-# capacitance limit, and a net that reaches an SRAM input from more than
-# 400 um, gets a buffer halfway to its far loads, which then drives them.
-proc far_loads { net } {
-  set driver [$net getFirstOutput]
-  if { $driver == "NULL" } {
-    return {}
-  }
-  lassign [$driver getAvgXY] -> driver_x driver_y
-  set loads {}
-  set reach 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lassign [$iterm getAvgXY] -> x y
-      set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
-      set reach [expr { max($reach, $distance) }]
-      lappend loads [list $distance $iterm]
-    }
-  }
-  set far {}
-  foreach load $loads {
-    if { [lindex $load 0] > $reach / 2 } {
-      lappend far [lindex $load 1]
-    }
-  }
-  return [list $driver $reach $far]
-}
-
-set long_nets {}
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violations [sta::redirect_string_end]
+set long_nets {}
 foreach line [split $violations \n] {
   if { [regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] } {
     set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
-    if { $net ni $long_nets } {
+    if { $net ni $long_nets && [$net getSigType] != "CLOCK" } {
       lappend long_nets $net
     }
   }
 }
+
+# Slew, capacitance and fanout of the data nets
+# repair_design works on placement estimates here: with the extraction alone
+# it saw none of the nets that it made itself, and left a buffer of the
+# smallest size beside a driver with the whole long wire behind it. The
+# margins cover the estimates, which read the top's long wires lighter than
+# its extraction, and the setup rounds, which size loads up.
+estimate_parasitics -placement
+repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
+
+# Long wires
+# A far load still hangs on most of a long wire after repair_design, which
+# buffers at the driver: u_snap1's BIST address pins stood 850 to 1,150 um
+# from their buffers, one of them 0.77 ns slow against 0.595 and another over
+# the antenna ratio without diode credit. Loads more than 350 um from the
+# driver of a net found above, or of a net into an SRAM input, get a string
+# of buffers towards them, one every 350 um at most.
+set wire_reach [expr { 350 * $dbu }]
 foreach inst [$block getInsts] {
   if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { [$iterm isInputSignal] && $net != "NULL" && $net ni $long_nets } {
-      lassign [far_loads $net] driver reach
-      if { $driver != "" && $reach > 400 * $dbu } {
-        lappend long_nets $net
-      }
+    if { [$iterm isInputSignal] && $net != "NULL" && $net ni $long_nets && [$net getSigType] != "CLOCK" } {
+      lappend long_nets $net
     }
   }
 }
 
 set wire_buffers 0
 foreach net $long_nets {
-  lassign [far_loads $net] driver reach far
-  if { $driver == "" || $reach < 300 * $dbu } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
     continue
   }
   lassign [$driver getAvgXY] -> driver_x driver_y
+  set far {}
   set xs 0
   set ys 0
-  set pins {}
-  foreach iterm $far {
+  foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] -> x y
-    set xs [expr { $xs + $x }]
-    set ys [expr { $ys + $y }]
-    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { [$iterm isInputSignal] && abs($x - $driver_x) + abs($y - $driver_y) > $wire_reach } {
+      lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set xs [expr { $xs + $x }]
+      set ys [expr { $ys + $y }]
+    }
   }
-  set x [expr { ($driver_x + $xs / [llength $far]) / 2 }]
-  set y [expr { ($driver_y + $ys / [llength $far]) / 2 }]
-  lassign [nearest_row_point $x $y] x y
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
-    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-    -buffer_name eco_wire_buffer_$wire_buffers -net_name eco_wire_$wire_buffers
-  puts [format "%s: %.0f um, %d far loads buffered" [$net getName] [expr { $reach / double($dbu) }] [llength $far]]
-  incr wire_buffers
+  if { [llength $far] == 0 } {
+    continue
+  }
+  set far_x [expr { $xs / [llength $far] }]
+  set far_y [expr { $ys / [llength $far] }]
+  set distance [expr { abs($far_x - $driver_x) + abs($far_y - $driver_y) }]
+  set segments [expr { max(2, int(ceil($distance / double($wire_reach)))) }]
+  for { set segment 1 } { $segment < $segments } { incr segment } {
+    set fraction [expr { $segment / double($segments) }]
+    lassign [nearest_row_point [expr { $driver_x + ($far_x - $driver_x) * $fraction }] \
+               [expr { $driver_y + ($far_y - $driver_y) * $fraction }]] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name eco_wire_buffer_$wire_buffers -net_name eco_wire_$wire_buffers
+    incr wire_buffers
+  }
+  puts [format "%s: %d loads %.0f um away, %d buffers" [$net getName] [llength $far] \
+    [expr { $distance / double($dbu) }] [expr { $segments - 1 }]]
 }
-puts "Long wires buffered: $wire_buffers"
+puts "Long-wire buffers: $wire_buffers"
 
 # Clock buffers over the fanout limit
 # The kit's limit of 8 binds clock nets too, which repair_design leaves
