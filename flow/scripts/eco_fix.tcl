@@ -46,17 +46,24 @@ if { ![info exists ::env(ECO_FIX_EDITS)] } {
   exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
   unset ::env(ECO_FIX_EDITS)
 
-  # Two setup rounds, since the first one's new wires are only seen by the
-  # second one's extraction
+  # Setup rounds until one finds nothing to change, at most four, since a
+  # round's own new wires are only seen by the next one's extraction
   set ::env(ECO_REPAIR) setup
   set input $edited
-  foreach round {1 2} {
+  for { set round 1 } { $round <= 4 } { incr round } {
     extract_slow $input $::env(ECO_SPEF)
     set ::env(ECO_INPUT) $input
     set ::env(ECO_OUTPUT) $::env(WORK_HOME)/12_eco_fix_setup_$round.odb
     exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $scripts/eco_round.tcl \
       >@ stdout 2>@ stderr
     set input $::env(ECO_OUTPUT)
+    set file [open $input.cells]
+    set cells [string trim [read $file]]
+    close $file
+    puts "ECO fix setup round $round: $cells cells"
+    if { $cells == 0 } {
+      break
+    }
   }
   file copy -force $input $stage_output
   file delete $::env(ECO_SPEF)
