@@ -46,11 +46,11 @@ if { ![info exists ::env(ECO_FIX_EDITS)] } {
   exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
   unset ::env(ECO_FIX_EDITS)
 
-  # Setup rounds until one finds nothing to change, at most four, since a
+  # Setup rounds until one finds nothing to change, at most three, since a
   # round's own new wires are only seen by the next one's extraction
   set ::env(ECO_REPAIR) setup
   set input $edited
-  for { set round 1 } { $round <= 4 } { incr round } {
+  for { set round 1 } { $round <= 3 } { incr round } {
     extract_slow $input $::env(ECO_SPEF)
     set ::env(ECO_INPUT) $input
     set ::env(ECO_OUTPUT) $::env(WORK_HOME)/12_eco_fix_setup_$round.odb
@@ -151,6 +151,41 @@ foreach line [split $violations \n] {
   }
 }
 
+# Such a net whose loads all lie within 350 um of its driver is driven
+# through a sg13g2_buf_4 beside the driver: a hold delay cell drove
+# u_snap1's A_DIN[2] 250 um away at 0.606 ns against 0.595, and a single-size
+# gate a cluster input register at 2.52 ns against 2.51, both under the
+# estimates' margins.
+set wire_reach [expr { 350 * $dbu }]
+set wire_buffers 0
+foreach net $long_nets {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    continue
+  }
+  lassign [$driver getAvgXY] -> driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] -> x y
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { abs($x - $driver_x) + abs($y - $driver_y) > $wire_reach } {
+      set loads {}
+      break
+    }
+    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  if { [llength $loads] > 0 } {
+    lassign [nearest_row_point $driver_x $driver_y] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name eco_wire_buffer_$wire_buffers -net_name eco_wire_$wire_buffers
+    puts "[$net getName]: [llength $loads] loads driven through a buffer beside the driver"
+    incr wire_buffers
+  }
+}
+
 # Slew, capacitance and fanout of the data nets
 # repair_design works on placement estimates here: with the extraction alone
 # it saw none of the nets that it made itself, and left a buffer of the
@@ -167,7 +202,6 @@ repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 # the antenna ratio without diode credit. Loads more than 350 um from the
 # driver of a net found above, or of a net into an SRAM input, get a string
 # of buffers towards them, one every 350 um at most.
-set wire_reach [expr { 350 * $dbu }]
 foreach inst [$block getInsts] {
   if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
     continue
@@ -180,7 +214,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set wire_buffers 0
 foreach net $long_nets {
   set driver [$net getFirstOutput]
   if { $driver == "NULL" } {
