@@ -374,3 +374,25 @@ and hold at the fast corner with minimum RC. Area is the die.
      - 1,835.52 x 2,753.52
      - ``2026-12-23-top-route.rst``
 
+   * - top, last ECO stage with routed edits and two setup rounds
+     - 6240ee6
+     - ``bbv_top``
+     - sign-off, stopped before DRC
+     - setup met
+     - 0.00
+     - pass
+     - 96
+     - 0 router markers
+     - 1,835.52 x 2,753.52
+     - ``2026-12-23-top-eco-fix.rst``
+   * - top, repair_design on estimates and strings of buffers
+     - 7562147
+     - ``bbv_top``
+     - sign-off, stopped before DRC
+     - +0.051 (func, mbist)
+     - 0.00
+     - +0.063
+     - 96
+     - 0 router markers
+     - 1,835.52 x 2,753.52
+     - ``2026-12-23-top-eco-fix.rst``
