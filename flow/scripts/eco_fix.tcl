@@ -380,20 +380,15 @@ global_route -end_incremental {*}$incremental_args -congestion_report_file $repo
 
 # The edits are routed here, so that the setup round's extraction sees their
 # wires: left to that round, a new fanout buffer of the smallest size drove
-# 297 fF unseen and cost the pair tests 0.5 ns
+# 297 fF unseen and cost the pair tests 0.5 ns. Antennas are left to the
+# first setup round's repair, since repair_antennas crashed in this session
+# (a segmentation fault in dbInst::getBBox, placing a diode), where diodes
+# have been destroyed after the incremental route began.
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 check_placement
 global_connect
 detailed_route -output_drc $reports/12_fix_route_drc.rpt -verbose 1
-set round 0
-while { [check_antennas -report_file $reports/12_fix_antennas_$round.rpt] && $round < 3 } {
-  remove_fillers
-  repair_antennas sg13g2_antennanp
-  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-  global_connect
-  detailed_route -output_drc $reports/12_fix_route_drc.rpt -verbose 1
-  incr round
-}
+check_antennas -report_file $reports/12_fix_antennas.rpt
 if { ![design_is_routed] } {
   error "nets are left unrouted"
 }
