@@ -201,7 +201,10 @@ repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 # from their buffers, one of them 0.77 ns slow against 0.595 and another over
 # the antenna ratio without diode credit. Loads more than 350 um from the
 # driver of a net found above, or of a net into an SRAM input, get a string
-# of buffers towards them, one every 350 um at most.
+# of buffers towards them, one every 350 um at most and the last beside
+# them. The short last wire also keeps an SRAM pin clear of antenna repair,
+# whose diode placement at a macro pin crashed the ECO rounds (a
+# segmentation fault in dbInst::getBBox).
 foreach inst [$block getInsts] {
   if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
     continue
@@ -238,7 +241,7 @@ foreach net $long_nets {
   set far_y [expr { $ys / [llength $far] }]
   set distance [expr { abs($far_x - $driver_x) + abs($far_y - $driver_y) }]
   set segments [expr { max(2, int(ceil($distance / double($wire_reach)))) }]
-  for { set segment 1 } { $segment < $segments } { incr segment } {
+  for { set segment 1 } { $segment <= $segments } { incr segment } {
     set fraction [expr { $segment / double($segments) }]
     lassign [nearest_row_point [expr { $driver_x + ($far_x - $driver_x) * $fraction }] \
                [expr { $driver_y + ($far_y - $driver_y) * $fraction }]] x y
@@ -248,7 +251,7 @@ foreach net $long_nets {
     incr wire_buffers
   }
   puts [format "%s: %d loads %.0f um away, %d buffers" [$net getName] [llength $far] \
-    [expr { $distance / double($dbu) }] [expr { $segments - 1 }]]
+    [expr { $distance / double($dbu) }] $segments]
 }
 puts "Long-wire buffers: $wire_buffers"
 
