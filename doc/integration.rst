@@ -8,10 +8,11 @@ It has one supply, two clocks (``clk`` at 133.3 MHz and ``reg_clk`` at
 20 MHz), two resets and 345 signal pins on three edges. The function and
 the registers are in ``doc/interface.rst`` and the design in
 ``doc/spec.rst``. Every measured figure names the run that made it. The
-top's floorplan was redone at commit 939e279, and the figures marked "build
-of 7b827b8" come from the top routed on it and its sign-off run. That top is
-not signed off: it misses setup and some slew and capacitance limits (see
-`Open items`_), so the views describe a block that is not yet final.
+figures marked "release build" come from the build of commit c7cfea5 from a
+clean checkout and its sign-off runs (``runs/2026-12-23-release-build.rst``).
+That top is not signed off: it misses the slew limit on one SRAM pin and the
+sectors' clock offset in flat timing (see `Open items`_), so the views
+describe a block that is not yet final.
 
 
 Outline and pins
@@ -132,7 +133,7 @@ into 2% inside a sector and 1% in the top.
    * - part
      - share
      - measured at 6ec81a8 (``runs/2026-12-22-clean-rebuild.rst``)
-     - build of 7b827b8 (``runs/2026-12-23-top-route.rst``)
+     - release build
    * - sector, from its TopMetal1 pins
      - 2%
      - 0.172% (2.1 mV), sector sign-off
@@ -140,11 +141,11 @@ into 2% inside a sector and 1% in the top.
    * - top, from the feed points
      - 1%
      - 0.284% (3.4 mV), top sign-off
-     - 0.28% (3.32 mV, ``VSS``; ``VDD`` 0.27%), top sign-off
+     - 0.28% (3.32 mV, ``VDD``; ``VSS`` 0.27%), top sign-off
    * - block, the two added
      - 3%
      - 0.456%, ``make check-ir-split``
-     - 0.439%, ``make check-ir-split``
+     - 0.440%, ``make check-ir-split``
 
 Sign-off gives 19.0 mW for a sector on the bench workload (sector sign-off,
 508ce88 and 6ec81a8) and 124.4 mW for the top (top sign-off, 6ec81a8,
@@ -166,15 +167,15 @@ has no clock gates.
 
 Each sector's ``clk`` pin is fed from the point of the top's tree that
 leads the top registers' mean arrival by the sector's insertion delay, so
-that the sectors' registers see ``clk`` near the top's mean. Flat timing put
-them 0.30 to 0.45 ns early at the slow corner and 0.03 to 0.18 ns at the
-fast one, inside the 0.5 ns allowed (flat timing, 6ec81a8). In shift the
+that the sectors' registers see ``clk`` near the top's mean. Flat timing of
+6ec81a8 put them 0.30 to 0.45 ns early at the slow corner, inside the
+0.5 ns allowed. On the release build they are 0.42 to 0.60 ns early at the slow corner and 0.18 to 0.22 ns at the fast one, and ``u_sector2`` is beyond the 0.5 ns (see `Open items`_). In shift the
 register port's flops, reached through the mux, are brought to the core
 registers' mean at the slow corner
 (``runs/2026-12-22-top-wire-model-and-test-clock.rst``).
 
-The figures below are those of the build of 7b827b8 (hand-off views and
-top sign-off). The timing model writes no tree arc for ``reg_clk``, whose
+The figures below are those of the release build (hand-off views and top
+sign-off). The timing model writes no tree arc for ``reg_clk``, whose
 registers lie behind the test clock mux.
 
 .. list-table:: Clock tree as seen from the pins
@@ -184,16 +185,16 @@ registers lie behind the test clock mux.
      - ``clk``
      - ``reg_clk``
    * - insertion delay, slow Liberty view (``max_clock_tree_path``)
-     - 3.087 ns
+     - 3.247 ns
      - not in the view
    * - insertion delay, fast Liberty view (``max_clock_tree_path``)
-     - 1.534 ns
+     - 1.622 ns
      - not in the view
    * - shortest path in the tree, slow and fast views (``min_clock_tree_path``)
-     - 0.990 and 0.538 ns
+     - 1.063 and 0.569 ns
      - not in the view
    * - skew at the registers, slow corner, top sign-off
-     - 0.597 ns, with a mean latency of 3.20 ns
+     - 0.710 ns, with a mean latency of 3.02 ns
      - not reported apart
 
 Port budgets
@@ -431,26 +432,26 @@ release it signs off with.
 Open items
 ----------
 
-- Sign-off. The top of 7b827b8 is routed and clean in routing, LVS and
-  the sign-off antenna check, but misses setup by 1.062 ns in func and
-  mbist at the slow corner (25 endpoints, worst from ``u_sector3/cfg_ack``
-  into the register read data) and the slew or capacitance limit on ten
-  pins, among them ``u_snap1`` ``A_BIST_ADDR[5]`` at 0.771 ns against
-  0.595 ns. Its views are those of a block that is not signed off
-  (``runs/2026-12-23-top-route.rst``).
+- Sign-off. The top of the release build meets setup and hold in every
+  mode at both corners and is clean in DRC, LVS, routing and antennas, but ``u_snap1``
+  ``A_BIST_EN`` has a slew of 1.084 ns against 1.0 at the slow corner. The
+  BIST enable net feeds both snapshot SRAMs, and the last buffer of the
+  ECO's string stands halfway between their pins, 400 um from each
+  (``runs/2026-12-23-release-build.rst``).
 - Area. The die, 5.054 mm2, is larger than the area goal of 4.5 mm2. At
   the goal the east strip would be 193 um wide for about 816 wires and the
   band's rows 77% full, and global routing overflowed
   (``runs/2026-12-22-top-outline.rst``).
 - Antennas. The kit's antenna deck with diode credit removed, which the
   sign-off command does not run, is run by ``make antenna-strict``. On the
-  top of 7b827b8 it fails on one net, ``net22212`` into ``u_snap1``
-  ``A_BIST_ADDR[4]``, at a cumulative ratio of 240.4 on Metal4 against 200,
-  and lists ``net21957`` into ``A_DIN[2]`` at 205.2 and the sectors' three
-  nets at 205 to 219. The top's SRAM inputs get no diode yet.
-- Sector clock offset. Flat timing of 7b827b8 puts the sectors' registers
-  0.34 to 0.58 ns ahead of the top's at the slow corner and 0.08 to 0.21 ns
-  at the fast one. ``u_sector2`` is beyond the 0.5 ns allowed, and the
-  offset also gives a 0.022 ns hold miss on ``scan_in[13]`` in flat timing.
+  release build no net is above 220. Between 200 and 220 it lists the top's
+  ``_07349_`` (200.45 on Metal4) and, in each sector, ``net3559`` (218.88),
+  ``net3562`` (216.06) and ``net3611`` (205.36).
+- Sector clock offset. Flat timing of the release build puts the sectors' registers 0.42 to 0.60 ns ahead of the top's at the slow corner. ``u_sector2`` is beyond the 0.5 ns allowed, and the offsets give a setup miss of 0.322 ns from ``u_sector3`` to ``scan_out[14]`` and a hold miss of 0.003 ns on ``scan_in[11]`` in flat timing. The tree stage aims each sector's clock
+  pin at the top registers' mean less the sector's insertion delay from its
+  slow view, 1.447 ns, which is the late, derated figure, while the flat
+  netlist puts the sector's own tree at about 1.19 ns. Routing then left
+  the sector pins 0.1 to 0.34 ns earlier against the top's registers than
+  the tree stage's estimate.
 - Scan capture. Shift is the only test-mode timing, and the records hold no
   test patterns.

@@ -396,3 +396,25 @@ and hold at the fast corner with minimum RC. Area is the die.
      - 0 router markers
      - 1,835.52 x 2,753.52
      - ``2026-12-23-top-eco-fix.rst``
+   * - release build, clean checkout
+     - c7cfea5
+     - ``bbv_sector``
+     - sign-off, SIGNOFF PASS
+     - +0.041
+     - 0.00
+     - +0.052
+     - 0
+     - 0 (sign-off DRC)
+     - 1,495.68 x 476.28 (sector)
+     - ``2026-12-23-release-build.rst``
+   * - release build, clean checkout
+     - c7cfea5
+     - ``bbv_top``
+     - sign-off, 1 slew pin over
+     - +0.006
+     - 0.00
+     - +0.023
+     - 99
+     - 0 (sign-off DRC)
+     - 1,835.52 x 2,753.52
+     - ``2026-12-23-release-build.rst``

@@ -14,43 +14,67 @@ clock.
 The die is 1.5 times as tall as it is wide (1,835.52 x 2,753.52 um): the
 sectors are stacked on the west, the cluster buses come down an east strip,
 and the top's logic lies in a band south of the stack (`doc/spec.rst`,
-Floorplan). The picture is the routed top, built from commit 7b827b8.
+Floorplan). The picture is the routed top of the release build.
 
-**Not signed off.** `bbv_sector` is signed off (SIGNOFF PASS, also with
-`--release`). The routed `bbv_top` of 7b827b8 misses setup by 1.06 ns on 25
-endpoints in func and mbist at the slow corner, and slew or capacitance on
-ten pins, so its sign-off fails. Causes and the next fixes are in
-`runs/2026-12-23-top-route.rst` and under Status below. The figures in the
-table come from the builds named in its last column. Release 1.0 has not
-been cut.
+**Not signed off.** The release build (commit c7cfea5, built from a clean
+checkout, `runs/2026-12-23-release-build.rst`) gives SIGNOFF PASS on
+`bbv_sector`. On `bbv_top` it meets setup and hold in every mode and corner,
+and fails on one pin: `u_snap1` `A_BIST_EN` has a slew of 1.084 ns against
+1.0 at the slow corner. The top's sign-off ends in SIGNOFF FAIL with 27 checks passing, DRC and LVS clean: the slew miss and the area goal are open rows, and the slack check failed only on a row of `signoff/pending` that the build had made stale, since removed. Flat timing across the levels fails on the
+sectors' clock offset. Every figure in the table comes from the release
+build unless its last column says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | maps judged | one every 72 cycles | 72.0 cycles a map | bench `workload` |
 | latency, last link word to veto | at most 33 cycles | 30 cycles | bench, every run |
-| MBIST, all 18 instances | at most 6,000 cycles | 5,154 cycles, 18 of 18 pass, also on the routed netlists of both levels | bench `mbist`; `make mbist-gls memory-report`, build of 7b827b8 |
+| MBIST, all 18 instances | at most 6,000 cycles | 5,154 cycles, 18 of 18 pass, also on the routed netlists of both levels; the memory-test report is unchanged | bench `mbist`; `make mbist-gls memory-report` |
 | size | about 82,000 cells, 18 SRAMs | 82,923 cells after synthesis (4 x 8,751 + 47,919), 18 SRAMs; 12,039 placed a sector | `runs/2026-12-21-first-synthesis.rst`, sector sign-off |
-| `bbv_sector` setup, all modes, slow corner, max RC | no violation | +0.041 ns (func, mbist); +25.9 ns (shift) | sector sign-off, build of 7b827b8 (sector unchanged since 410fb24) |
-| `bbv_sector` hold, all modes, fast corner, min RC | no violation | +0.052 ns | sector sign-off, build of 7b827b8 |
-| `bbv_sector` DRC, LVS, antennas, slew | clean | clean; the strict antenna deck lists 3 nets at 205 to 219, none above 220 | sector sign-off; `make antenna-strict` at 410fb24 (`runs/2026-12-22-sector-rebuild.rst`) |
-| `bbv_sector` static IR drop | 2% (sector's share of 3%) | 0.16% | sector sign-off, build of 7b827b8 |
+| `bbv_sector` setup, all modes, slow corner, max RC | no violation | +0.041 ns (func, mbist); +25.9 ns (shift) | sector sign-off |
+| `bbv_sector` hold, all modes, fast corner, min RC | no violation | +0.052 ns | sector sign-off |
+| `bbv_sector` DRC, LVS, antennas, slew | clean | clean (DRC 495 s) | sector sign-off |
+| `bbv_sector` static IR drop | 2% (sector's share of 3%) | 0.16% | sector sign-off |
 | `bbv_sector` clock | tree built, ports near the mean | latency 1.48 ns, skew 0.18 ns, port skew 0.15 ns | sector sign-off |
-| `bbv_top` setup, slow corner, max RC | no violation | **-1.062 ns** in func and mbist (25 endpoints, from `u_sector3/cfg_ack` to the register read data); +8.37 ns in shift | top sign-off, build of 7b827b8 |
-| `bbv_top` hold, fast corner, min RC | no violation | +0.043 ns in shift; +0.088 ns in func and mbist | top sign-off, build of 7b827b8 |
-| `bbv_top` slew, capacitance, fanout | Liberty limits, fanout 8 | **fail**: slew on 8 pins (worst `u_snap1` `A_BIST_ADDR[5]`, 0.771 ns against 0.595), 310 and 307 fF on two buffers against 300 | top sign-off, build of 7b827b8 |
-| `bbv_top` clock tree | slew 150 ps (typical), fanout 8 | pass | top sign-off, build of 7b827b8 |
-| `bbv_top` routing, antennas, LVS | clean | router markers 0, antennas clean, LVS clean | top sign-off, build of 7b827b8 |
-| `bbv_top` DRC | clean | clean (the kit's deck, 3,520 s) | top sign-off, build of 7b827b8 |
-| `bbv_top` clock | tree built | mean latency 3.20 ns, skew 0.60 ns, port skew 0.20 ns | top sign-off, build of 7b827b8 |
-| `bbv_top` static IR drop | 1% (top's share of 3%) | 0.27% on VDD (3.30 mV), 0.28% on VSS (3.32 mV), fed at the 72 and 74 strap ends of `signoff/bbv_top.sources.toml`; 0.439% with the sector's 0.162% (`make check-ir-split`, pass) | top sign-off, build of 7b827b8 |
-| flat timing across both levels, three modes | no violation | **fail**: setup -0.900 ns in func and mbist at slow (the `cfg_ack` path); hold -0.022 ns at fast in every mode, from `scan_in[13]` to a top scan flop, whose input budget counts from a `u_sector0` register that the flat tree clocks 0.33 ns before the top's; `u_sector2`'s registers 0.578 ns ahead of the top's at slow, beyond the 0.5 ns allowed | `make flat-timing`, build of 7b827b8 |
-| outline | about 1.5 times as tall as wide | 1,835.52 x 2,753.52 um, 1.500 (`make check-outline` on the final database); 5.054 mm2, goal 4.5 mm2 not met | build of 7b827b8 |
+| `bbv_top` setup, slow corner, max RC | no violation | +0.006 ns in func and mbist (at `scan_out[14]`); +8.10 ns in shift | top sign-off |
+| `bbv_top` hold, fast corner, min RC | no violation | +0.023 ns in shift; +0.099 ns in func and mbist | top sign-off |
+| `bbv_top` slew, capacitance, fanout | Liberty limits, fanout 8 | **fail** on one pin: `u_snap1` `A_BIST_EN`, 1.084 ns against 1.0 at the slow corner; capacitance and fanout pass | top sign-off |
+| `bbv_top` clock tree | slew 150 ps (typical), fanout 8 | pass | top sign-off |
+| `bbv_top` routing, antennas, LVS | clean | router markers 0, antennas clean, LVS clean | top sign-off |
+| `bbv_top` DRC | clean | clean (the kit's deck, 3,392 s) | top sign-off |
+| `bbv_top` clock | tree built | mean latency 3.02 ns at the registers (slow corner), skew 0.71 ns, port skew 0.23 ns | top sign-off |
+| `bbv_top` static IR drop | 1% (top's share of 3%) | 0.28% on VDD (3.32 mV), 0.27% on VSS (3.28 mV), fed at the strap ends of `signoff/bbv_top.sources.toml`; 0.440% with the sector's 0.162% (`make check-ir-split`, pass) | top sign-off; `make check-ir-split` |
+| flat timing across both levels, three modes | no violation | **fail**: `u_sector2`'s registers 0.601 ns ahead of the top's at slow, beyond the 0.5 ns allowed (the others 0.42 to 0.47 ns); setup -0.322 ns in func and mbist at slow on one endpoint, `u_sector3/threshold_q[8]` to `scan_out[14]`, which the top alone times at +0.006 ns; hold -0.003 ns at fast in every mode, `scan_in[11]` to a top scan flop, whose input budget counts from a sector register | `make flat-timing` |
+| strict antenna deck (no diode credit) | no net above a ratio of 220 | pass: no net above 220; listed between 200 and 220 are the top's `_07349_` (200.45 at Metal4) and, in each of the four sectors, `net3559` (218.88 at Metal3), `net3562` (216.06) and `net3611` (205.36 at Metal4) | `make antenna-strict` |
+| outline | about 1.5 times as tall as wide | 1,835.52 x 2,753.52 um, 1.500 (`make check-outline` on the final database); 5.054 mm2, goal 4.5 mm2 not met | `make check-outline` |
 | channels between partitions | at most 40 um | 30 um | top floorplan |
-| scan chains | 4 a partition and 4 at the top, within 10% | 20 chains of 502 to 503 flops (0.2%), shifted on the routed netlists | `make scan-sim`, build of 7b827b8 |
-| four-state after reset | no control output unknown | pass | `make four-state`, build of 7b827b8 |
+| scan chains | 4 a partition and 4 at the top, within 10% | 20 chains of 502 to 503 flops (0.2%), shifted on the routed netlists; the sector's 4 of 394 to 395 | `make scan-sim` |
+| four-state after reset | no control output unknown | pass | `make four-state` |
+| hand-off views and constraints | every mode's SDC reads cleanly | both levels, three modes each, pass; every sector port has a budget | `make handoff check-handoff-sdc budgets` |
 | partition starting utilization | 54% | 54.0% | sector floorplan |
 | coverage | 90% of lines and branches | top 99.3% lines, 99.1% branches; sector 99.5%, 99.0% | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7%, 75%; sector 90%, 95% | `runs/2026-12-21-mutants.rst` |
+
+## Release 1.0
+
+Release 1.0 is the release build of commit c7cfea5. It is released with
+the design not signed off, for the reasons under Status: one slew miss on
+the top, the sectors' clock offset in flat timing and the area goal. The
+hand-off views are those of `make handoff` on this build
+(`doc/integration.rst`).
+
+Signed off: `bbv_sector` (SIGNOFF PASS). Met on the top: setup and hold in
+all three modes at both corners, DRC, LVS, routing, antennas (also the strict deck), the IR drop and the clock checks. Open: the items under Status.
+
+To rebuild it, run `make signoff` from a clean checkout with an empty
+build folder, at the default 8 threads. On the release build it did not
+run through as one command: it stopped after 2 h 53 min in the top's last
+ECO stage, which crashed in the router's antenna repair, and after the fix
+the rest ran as separate targets in the same folder
+(`runs/2026-12-23-release-build.rst`). From an empty folder the sector takes
+about 10 minutes to its views, the top about 2 h 45 min to GDS (with the machine shared), the sector's
+sign-off 8 to 9 minutes and the top's 57 minutes (DRC 3,392 s). The flow is not repeatable
+from run to run after the tree repair, so a rebuild gives figures close to,
+not equal to, these.
 
 ## Status
 
@@ -58,47 +82,34 @@ Closed: specification, interface and design review (`doc/`, with a review
 of the 1.5 floorplan, rows 19 to 28); reference model and generated cases;
 the RTL of both levels at full size with `CLUSTERS_PER_SECTOR` = 4, frozen;
 the self-checking bench (eleven runs) with coverage and mutants above their
-bars at both levels; constraints per mode and level; the sector, signed off
-(also with `signoff run --release`); the top placed, routed and streamed on
-the 1.5 floorplan with no router marker; the top's outline check; the scan
-shift through all 20 chains, the four-state run and MBIST with the memory
-report on the routed netlists; the hand-off views of both levels with their
-standalone SDC, which read cleanly in a plain timer (`make handoff
-check-handoff-sdc`), and the sector's budgets table (`make budgets`); CI on
-the placed sector's views.
+bars at both levels; constraints per mode and level; the sector, signed off;
+the top placed, routed and streamed on the 1.5 floorplan, meeting setup and
+hold at sign-off; the top's outline check; the scan shift through all 20
+chains, the four-state run and MBIST with the memory report on the routed
+netlists; the strict antenna deck; the hand-off views of both levels with
+their standalone SDC, which read cleanly in a plain timer, and the sector's
+budgets table; CI on the placed sector's views.
 
 Open:
-- top setup, -1.062 ns. The worst path starts at `u_sector3/cfg_ack`, which
-  drives 407 fF because three antenna diodes on its net stayed 1.5 mm away
-  when the last ECO stage moved the net's buffer beside the pin. The stage
-  now takes such diodes off; on a scratch run of it the worst path became a
-  pair test at -0.84 ns (TNS -10.37 to -2.97 ns), not signed off and not yet
-  built by `make`. The root fix belongs in the ECO rounds' slow-driver
-  buffering, which places a block output's buffer at the block's origin.
-  Behind it, the top's clock tree puts registers west of x = 600 um about
-  0.35 ns ahead of those east of it, which the pair tests pay for;
-- top slew on eight pins and capacitance on two: two `u_snap1` inputs
-  (`A_BIST_ADDR[5]` at 0.771 ns against 0.595), the `cfg_ack` net's buffer
-  and its three diodes, a cluster input register and one gate, and two
-  repair buffers at 307 and 310 fF against 300, all left by the last
-  stage's `repair_design`;
-- the strict antenna deck on the top fails on one net, `net22212` into
-  `u_snap1` `A_BIST_ADDR[4]`, at 240.4 on Metal4 (above 220), and lists
-  `net21957` into `u_snap1` `A_DIN[2]` at 205.2 and the sectors' 3 nets
-  (12 copies) at 205 to 219. The top's SRAM inputs get no diode, and the
-  router's own check credits a driver that only a higher metal joins, so it
-  passed them. Diodes beside the top's SRAM inputs at global routing, as the
-  sector pins have, are the fix;
-- flat timing fails on the same setup path, on the sector clock offset
-  (`u_sector2` 0.578 ns ahead of the top's registers at slow, against
-  0.5 ns), and by 0.022 ns of hold on `scan_in[13]`, which follows from that
-  offset (`make flat-timing`, build of 7b827b8);
+- top slew on one pin, `u_snap1` `A_BIST_EN`, 1.084 ns against 1.0 at the
+  slow corner. The BIST enable net feeds both snapshot SRAMs, 800 um apart,
+  and the last ECO stage's string of buffers ends halfway between them, so
+  its last buffer drives 400 um to each pin. The fix is a string to each
+  group of far loads, not to their centre; it is not built;
+- flat timing: `u_sector2`'s registers are clocked 0.601 ns ahead of the top's at the slow corner, against 0.5 ns allowed, and the offsets cost a setup miss of 0.322 ns on `scan_out[14]` and a hold miss of 0.003 ns on `scan_in[11]` (`make flat-timing`). The sectors' registers are clocked ahead of the
+  top's because the tree stage aims each sector's clock pin at the top's
+  mean less the sector's insertion delay from its slow view (1.447 ns, the
+  late, derated figure), while the flat netlist puts the sector's own tree
+  at about 1.19 ns, and because routing left the sector pins 0.1 to 0.34 ns
+  earlier against the top's registers than the tree stage's estimate. Not
+  fixed: the target should use the sector's mean insertion delay and be
+  corrected after routing;
 - the die area: 5.054 mm2 against the goal of 4.5 mm2 (`signoff/pending`);
-- `make signoff` has not been run as one command from a clean checkout.
-  `signoff run --release` on the top of 7b827b8 ends in SIGNOFF FAIL with
-  29 checks passed and only the open items failing (slack, electrical and
-  the area goal); on the sector it ends in SIGNOFF PASS. Release 1.0 waits
-  for a top that passes and for that one-command run;
+- `make signoff` has not run through as one command (see Release 1.0).
+  `signoff run --release` on the release build gives SIGNOFF PASS on
+  `bbv_sector` and SIGNOFF FAIL on `bbv_top`, on the slew miss, the area
+  goal, the stale slack row and its record comparison, which it made before
+  the recorded run had written the build's figures;
 - the top's floorplan check in CI no longer sees the pins, which the top
   places in global placement; they are checked on the placed database.
 
