@@ -52,6 +52,11 @@ How the build ran
    * - 08:34
      - the top's sign-off starts; an earlier start failed in 0 s, since
        three make runs in one folder raced on a stage stamp
+   * - 09:31
+     - the top's sign-off ends (3,400 s, DRC 3,392 s); ``signoff run
+       --release`` ran on both levels beside it
+   * - 09:38 to 09:39
+     - flat timing in its six sessions (53 s) and the IR sum
 
 The top's last ECO stage on the release build
 ---------------------------------------------
@@ -79,11 +84,6 @@ stage's log::
 
 The setup rounds' figures are on the nominal extraction scaled by 1.12, as
 sign-off scales it for the slow corner.
-   * - 09:31
-     - the top's sign-off ends (3,400 s, DRC 3,392 s); ``signoff run
-       --release`` ran on both levels beside it
-   * - 09:38 to 09:39
-     - flat timing in its six sessions (53 s) and the IR sum
 
 The one ``make signoff`` ran for 2 h 53 min before it was stopped. In the
 clone, whose parent holds no locked limits, the sign-off command reports
