@@ -60,7 +60,7 @@ flow_sdc_files = $(flow_sdc_$(1)) $(wildcard $(dir $(flow_sdc_$(1)))$(1).sdc)
 # whenever the sector reruns
 flow_extra_bbv_sector =
 flow_extra_bbv_top = $(addprefix $(SECTOR_VIEWS)/,bbv_sector.lef bbv_sector_slow.lib bbv_sector_fast.lib \
-  bbv_sector_typ.lib bbv_sector.scan)
+  bbv_sector_typ.lib bbv_sector.scan bbv_sector.clock)
 
 .PHONY: FORCE
 FORCE:

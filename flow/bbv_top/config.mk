@@ -84,11 +84,12 @@ export GLOBAL_ROUTE_CLOCK_NDR = 0
 # The sector's ECO repairs reroute every net they touch, and on the top they
 # left slews up to 6.5 ns and a reset recovery miss of 6.2 ns that the routed
 # database did not have. The top's ECO mends what sign-off reads on the
-# routed database, one corner and mode a round: setup in the functional
+# routed database, one corner and mode a round: the sectors' clock pins first,
+# then setup in the functional
 # constraints, then hold in them and in shift, where a chain passes between
 # the register port's flops and the core flops (the flow's functional
 # constraints give those hops no hold check).
-export ECO_ROUNDS = slow:func:setup fast:func:hold fast:shift:hold slow:shift:hold
+export ECO_ROUNDS = slow:func:clock slow:func:setup fast:func:hold fast:shift:hold slow:shift:hold
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 

@@ -32,6 +32,34 @@ file mkdir $views
 
 # The timing model must not carry the input driver into every arc
 set_drive 0 [all_inputs]
+
+# Mean clock arrival at the registers, counted from the clock pin's loads
+# The level above aims this level's clock pin at its own registers' mean less
+# this figure. It is the mean of early and late arrival that the SDC's
+# budgets use, where the Liberty's clock tree paths give only the extremes
+# and carry the port's driving cell: 1.447 ns late on the routed sector,
+# against a mean of 1.26 ns from the first clock buffer. Before the tree it
+# is 0.
+if { $::env(ABSTRACT_CORNER) == "slow" } {
+  set register_mean [mean_clock_arrival clk]
+  set load_mean 0.0
+  if { $register_mean > 0 } {
+    set arrivals {}
+    foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        lappend arrivals [expr { [dict get $times clk slow] * 1e9 }]
+      }
+    }
+    set load_mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  }
+  set file [open $views/$design.clock w]
+  puts $file "# $note: mean clock arrival at the registers from the clk pin's loads at the slow corner, ns"
+  puts $file [format "clk %.4f" [expr { $register_mean - $load_mean }]]
+  close $file
+}
+
 set liberty $views/${design}_$::env(ABSTRACT_CORNER).lib
 write_timing_model -library_name ${design}_$::env(ABSTRACT_CORNER) $liberty
 set file [open $liberty]

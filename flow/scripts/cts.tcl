@@ -217,7 +217,9 @@ foreach clock [all_clocks] {
 
 # Hardened blocks
 # The target arrival at a block's clock pin is the registers' mean arrival
-# less the block's insertion delay from its slow view. The pin gets its own
+# less the mean arrival at the block's own registers, from its views. Both
+# are means of early and late arrival at the slow corner, as the budgets
+# count them, and so are the pin and tap arrivals below. The pin gets its own
 # buffer, fed from the tree net whose arrival, plus the buffer and the wire
 # from the tap, comes closest. The first choice takes 0.15 ns for the buffer
 # and 0.2 ns a millimetre of wire. Up to three more passes move a pin that is
@@ -242,7 +244,7 @@ proc pick_tap { taps x y target per_mm } {
 }
 
 proc pin_arrival { iterm } {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  return [clock_arrival_at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] slow]
 }
 
 if { [llength $block_clock_pins] > 0 } {
@@ -274,7 +276,7 @@ if { [llength $block_clock_pins] > 0 } {
         }
         lappend next $output
         if { [llength [$output getITerms]] <= 8 } {
-          lappend taps [list $inst [get_property [get_pins [$inst getName]/X] arrival_max_rise]]
+          lappend taps [list $inst [clock_arrival_at [$inst getName]/X slow]]
         }
       }
     }
@@ -285,18 +287,7 @@ if { [llength $block_clock_pins] > 0 } {
   foreach pin $block_clock_pins {
     set inst [$pin getInst]
     set master [[$inst getMaster] getName]
-    set insertion ""
-    foreach lib $::env(SLOW_LIB_FILES) {
-      if { [string match *${master}_slow.lib $lib] } {
-        set file [open $lib]
-        set text [read $file]
-        close $file
-        regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> insertion
-      }
-    }
-    if { $insertion == "" } {
-      error "no insertion delay for $master in its slow view"
-    }
+    set insertion [block_clock_mean $master]
     lassign [$pin getAvgXY] -> pin_x pin_y
     set target [expr { $register_mean - $insertion }]
     set tap [pick_tap $taps $pin_x $pin_y $target 0.2]
@@ -322,7 +313,7 @@ if { [llength $block_clock_pins] > 0 } {
     foreach hookup $hookups {
       lassign $hookup pin buffer tap target
       lassign [$pin getAvgXY] -> pin_x pin_y
-      set tap_arrival [get_property [get_pins [$tap getName]/X] arrival_max_rise]
+      set tap_arrival [clock_arrival_at [$tap getName]/X slow]
       if { abs([pin_arrival $pin] - $target) < 0.05 } {
         lappend moved $hookup
         continue

@@ -204,7 +204,10 @@ repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 # of buffers towards them, one every 350 um at most and the last beside
 # them. The short last wire also keeps an SRAM pin clear of antenna repair,
 # whose diode placement at a macro pin crashed the ECO rounds (a
-# segmentation fault in dbInst::getBBox).
+# segmentation fault in dbInst::getBBox). Far loads go in groups, each with
+# a string of its own: an SRAM's pins, or other loads by 350 um square. One
+# string ending between the two snapshot SRAMs left each BIST enable pin
+# 400 um of wire and a 1.084 ns edge against 1.0.
 foreach inst [$block getInsts] {
   if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
     continue
@@ -223,35 +226,46 @@ foreach net $long_nets {
     continue
   }
   lassign [$driver getAvgXY] -> driver_x driver_y
-  set far {}
-  set xs 0
-  set ys 0
+  set groups [dict create]
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] -> x y
-    if { [$iterm isInputSignal] && abs($x - $driver_x) + abs($y - $driver_y) > $wire_reach } {
-      lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { ![$iterm isInputSignal] || abs($x - $driver_x) + abs($y - $driver_y) <= $wire_reach } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+      set group [$inst getName]
+    } else {
+      set group [list [expr { $x / $wire_reach }] [expr { $y / $wire_reach }]]
+    }
+    dict lappend groups $group [list [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] $x $y]
+  }
+  dict for {group loads} $groups {
+    set far {}
+    set xs 0
+    set ys 0
+    foreach load $loads {
+      lassign $load pin x y
+      lappend far $pin
       set xs [expr { $xs + $x }]
       set ys [expr { $ys + $y }]
     }
+    set far_x [expr { $xs / [llength $far] }]
+    set far_y [expr { $ys / [llength $far] }]
+    set distance [expr { abs($far_x - $driver_x) + abs($far_y - $driver_y) }]
+    set segments [expr { max(2, int(ceil($distance / double($wire_reach)))) }]
+    for { set segment 1 } { $segment <= $segments } { incr segment } {
+      set fraction [expr { $segment / double($segments) }]
+      lassign [nearest_row_point [expr { $driver_x + ($far_x - $driver_x) * $fraction }] \
+                 [expr { $driver_y + ($far_y - $driver_y) * $fraction }]] x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far \
+        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name eco_wire_buffer_$wire_buffers -net_name eco_wire_$wire_buffers
+      incr wire_buffers
+    }
+    puts [format "%s: %d loads %.0f um away, %d buffers" [$net getName] [llength $far] \
+      [expr { $distance / double($dbu) }] $segments]
   }
-  if { [llength $far] == 0 } {
-    continue
-  }
-  set far_x [expr { $xs / [llength $far] }]
-  set far_y [expr { $ys / [llength $far] }]
-  set distance [expr { abs($far_x - $driver_x) + abs($far_y - $driver_y) }]
-  set segments [expr { max(2, int(ceil($distance / double($wire_reach)))) }]
-  for { set segment 1 } { $segment <= $segments } { incr segment } {
-    set fraction [expr { $segment / double($segments) }]
-    lassign [nearest_row_point [expr { $driver_x + ($far_x - $driver_x) * $fraction }] \
-               [expr { $driver_y + ($far_y - $driver_y) * $fraction }]] x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far \
-      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-      -buffer_name eco_wire_buffer_$wire_buffers -net_name eco_wire_$wire_buffers
-    incr wire_buffers
-  }
-  puts [format "%s: %d loads %.0f um away, %d buffers" [$net getName] [llength $far] \
-    [expr { $distance / double($dbu) }] $segments]
 }
 puts "Long-wire buffers: $wire_buffers"
 
@@ -351,19 +365,7 @@ foreach net [clock_nets] {
   }
 }
 
-# Only new and resized cells move while they are legalized
-set moving [changed_cells $before]
-set locked {}
-foreach inst [$block getInsts] {
-  if { $inst ni $moving && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed $before
 
 # Every net of a new, resized or moved cell loses its wires here and is
 # routed in the setup round that follows

@@ -1,5 +1,5 @@
-# One ECO round on a routed database: a setup or hold repair at one corner
-# under one mode's constraints, then the nets it touched routed again
+# One ECO round on a routed database: a setup, hold or block clock pin repair
+# at one corner under one mode's constraints, then the nets it touched routed again
 set ::clock_tree_built 1
 set corner $::env(ECO_CORNER)
 define_corners $corner
@@ -37,8 +37,58 @@ global_route -start_incremental
 if { $::env(ECO_REPAIR) == "setup" } {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -match_cell_footprint \
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_buffering
-} else {
+} elseif { $::env(ECO_REPAIR) == "hold" } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint
+}
+
+# Clock pins of hardened blocks
+# The tree stage aims each block's clock pin on placement estimates, which
+# take every clock wire at the resistance of the lower metals. Routed, the
+# long wires to the pins came out faster, and the sectors' registers stood
+# 0.42 to 0.60 ns ahead of the top's at the slow corner. On the extraction, a
+# pin that is early by more than half a buffer's delay gets buffers between
+# its own clock buffer and the pin, one at a time. That buffer stands at the
+# pin, so only short nets change, and the long wire from the tree keeps its
+# extracted parasitics.
+if { $::env(ECO_REPAIR) == "clock" } {
+  set register_mean [mean_clock_arrival clk]
+  set delay_buffers 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { $master ni $::env(HARDENED_BLOCKS) } {
+      continue
+    }
+    set insertion [block_clock_mean $master]
+    set target [expr { $register_mean - $insertion }]
+    set pin [$inst getName]/clk
+    set iterm [$inst findITerm clk]
+    set start [clock_arrival_at $pin $corner]
+    set arrival $start
+    set step 0.1
+    set added 0
+    while { $target - $arrival > $step / 2 && $added < 10 } {
+      set name eco_clock_delay_$delay_buffers
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_buffer]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      set feed [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm X] connect $net
+      lassign [[$feed getFirstDriverInst] getLocation] x y
+      lassign [nearest_row_point $x $y] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set later [clock_arrival_at $pin $corner]
+      set step [expr { max(0.02, $later - $arrival) }]
+      set arrival $later
+      incr added
+      incr delay_buffers
+    }
+    puts [format "%s/clk: arrival %.3f ns, now %.3f ns with %d buffers, target %.3f ns (registers %.3f, block %.3f)" \
+      [$inst getName] $start $arrival $added $target $register_mean $insertion]
+  }
 }
 
 # Drivers that the resizer can't mend
@@ -74,19 +124,7 @@ if { $::env(ECO_REPAIR) == "setup" } {
   report_worst_slack -max
 }
 
-# Only new and resized cells move while they are legalized: the others are locked
-set moving [changed_cells $before]
-set locked {}
-foreach inst [$block getInsts] {
-  if { $inst ni $moving && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed $before
 
 # Every net of a new, resized or moved cell is routed again
 set cells 0
@@ -113,10 +151,76 @@ global_connect
 if { $cells > 0 } {
   detailed_route -output_drc $reports/12_route_drc_$corner.rpt -verbose 1
 }
+
+# Antennas of the rerouted nets
+# repair_antennas crashed in these rounds on the top's last ECO stage, with a
+# segmentation fault in dbInst::getBBox while it placed a diode, at SRAM pins
+# and at cell pins alike. A pin over the ratio gets a diode beside it
+# instead, which the legalizer places, and its net is routed again.
+proc antenna_pins { report } {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set pins {}
+  set pin ""
+  foreach line [split $text \n] {
+    if { [regexp {^\s*Pin:\s+(\S+)} $line -> pin] } {
+      continue
+    }
+    if { [string match *VIOLATED* $line] } {
+      if { $pin == "" } {
+        error "a violation in $report names no pin"
+      }
+      if { $pin ni $pins } {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
 set round 0
 while { [check_antennas -report_file $reports/12_antennas_${corner}_$round.rpt] && $round < 3 } {
+  set pins [antenna_pins $reports/12_antennas_${corner}_$round.rpt]
+  if { [llength $pins] == 0 } {
+    error "check_antennas found violations that its report does not list"
+  }
+  global_route -start_incremental
   remove_fillers
-  repair_antennas sg13g2_antennanp
+  set placed [cell_states]
+  set diode_nets {}
+  foreach pin $pins {
+    set name [string map {\\ {}} $pin]
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr { $slash - 1 }]]]
+    if { $inst == "NULL" } {
+      error "no instance for the antenna violation at $pin"
+    }
+    set iterm [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      error "no net for the antenna violation at $pin"
+    }
+    set net [$iterm getNet]
+    set index 0
+    while { [$block findInst eco_antenna_diode_$index] != "NULL" } {
+      incr index
+    }
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco_antenna_diode_$index]
+    [$diode findITerm A] connect $net
+    lassign [$iterm getAvgXY] -> x y
+    lassign [nearest_row_point $x $y] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend diode_nets $net
+    puts "$pin: diode [$diode getName] on [$net getName]"
+  }
+  legalize_changed $placed
+  foreach net $diode_nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental {*}$incremental_args
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
   global_connect
   detailed_route -output_drc $reports/12_route_drc_$corner.rpt -verbose 1

@@ -40,3 +40,44 @@ proc changed_cells { before } {
   }
   return $changed
 }
+
+# Clock arrival at a pin, the mean of early and late at one corner, as the
+# SDC's budgets count it
+proc clock_arrival_at { name corner } {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+  return [expr { [dict get $times clk $corner] * 1e9 }]
+}
+
+# Mean clock arrival at a hardened block's registers from its clock pin, at
+# the slow corner, written beside the block's slow view
+proc block_clock_mean { master } {
+  set mean ""
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if { [string match *${master}_slow.lib $lib] } {
+      set file [open [file dirname $lib]/$master.clock]
+      regexp -line {^clk ([0-9.]+)$} [read $file] -> mean
+      close $file
+    }
+  }
+  if { $mean == "" || $mean <= 0 } {
+    error "no mean clock arrival for $master in its views"
+  }
+  return $mean
+}
+
+# Only new and resized cells move while they are legalized: the others are locked
+proc legalize_changed { before } {
+  set moving [changed_cells $before]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { $inst ni $moving && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
