@@ -9,10 +9,12 @@ It has one supply, two clocks (``clk`` at 133.3 MHz and ``reg_clk`` at
 the registers are in ``doc/interface.rst`` and the design in
 ``doc/spec.rst``. Every measured figure names the run that made it. The
 figures marked "release build" come from the build of commit c7cfea5 from a
-clean checkout and its sign-off runs (``runs/2026-12-23-release-build.rst``).
-That top is not signed off: it misses the slew limit on one SRAM pin and the
-sectors' clock offset in flat timing (see `Open items`_), so the views
-describe a block that is not yet final.
+clean checkout and its sign-off runs (``runs/2026-12-23-release-build.rst``),
+and those marked "release 1.1" from the clean build of a9180de, which made
+the hand-off views (``runs/2026-12-23-clean-build.rst``). That top is not
+signed off: it misses setup by 0.049 ns on one output, the slew limit by
+17 ps on one pin, and hold by 0.015 ns on one endpoint in flat timing (see
+`Open items`_), so the views describe a block that is not yet final.
 
 
 Outline and pins
@@ -132,20 +134,20 @@ into 2% inside a sector and 1% in the top.
 
    * - part
      - share
-     - measured at 6ec81a8 (``runs/2026-12-22-clean-rebuild.rst``)
      - release build
+     - release 1.1
    * - sector, from its TopMetal1 pins
      - 2%
-     - 0.172% (2.1 mV), sector sign-off
      - 0.16% (1.95 mV, ``VSS``), sector sign-off
+     - 0.16% (1.9 mV), sector sign-off
    * - top, from the feed points
      - 1%
-     - 0.284% (3.4 mV), top sign-off
      - 0.28% (3.32 mV, ``VDD``; ``VSS`` 0.27%), top sign-off
+     - 0.31% (3.66 mV, ``VSS``; ``VDD`` 0.27%), top sign-off
    * - block, the two added
      - 3%
-     - 0.456%, ``make check-ir-split``
      - 0.440%, ``make check-ir-split``
+     - 0.468%, ``make check-ir-split``
 
 Sign-off gives 19.0 mW for a sector on the bench workload (sector sign-off,
 508ce88 and 6ec81a8) and 124.4 mW for the top (top sign-off, 6ec81a8,
@@ -165,16 +167,21 @@ mode ``reg_clk`` reaches no register. The constraints name the mux output
 ``port_clk``, derived from whichever clock passes in the mode. The block
 has no clock gates.
 
-Each sector's ``clk`` pin is fed from the point of the top's tree that
-leads the top registers' mean arrival by the sector's insertion delay, so
-that the sectors' registers see ``clk`` near the top's mean. Flat timing of
-6ec81a8 put them 0.30 to 0.45 ns early at the slow corner, inside the
-0.5 ns allowed. On the release build they are 0.42 to 0.60 ns early at the slow corner and 0.18 to 0.22 ns at the fast one, and ``u_sector2`` is beyond the 0.5 ns (see `Open items`_). In shift the
+Each sector's ``clk`` pin is fed from the point of the top's tree whose
+arrival leads the top registers' mean by the mean arrival at the sector's
+own registers, which the sector's views carry (``bbv_sector.clock``,
+1.264 ns at the slow corner). After routing, the first ECO round adds
+buffers at each pin until it is within half a buffer of that target
+(``runs/2026-12-23-sector-clock-and-last-eco.rst``). In flat timing of
+release 1.1 the sectors' registers see ``clk`` 0.001 ns late to 0.070 ns
+early against the top's at the slow corner, and 0.028 to 0.109 ns early at
+the fast one, where 0.5 ns is allowed. On the release build they were 0.42
+to 0.60 ns early. In shift the
 register port's flops, reached through the mux, are brought to the core
 registers' mean at the slow corner
 (``runs/2026-12-22-top-wire-model-and-test-clock.rst``).
 
-The figures below are those of the release build (hand-off views and top
+The figures below are those of release 1.1 (hand-off views and top
 sign-off). The timing model writes no tree arc for ``reg_clk``, whose
 registers lie behind the test clock mux.
 
@@ -185,16 +192,16 @@ registers lie behind the test clock mux.
      - ``clk``
      - ``reg_clk``
    * - insertion delay, slow Liberty view (``max_clock_tree_path``)
-     - 3.247 ns
+     - 3.546 ns
      - not in the view
    * - insertion delay, fast Liberty view (``max_clock_tree_path``)
-     - 1.622 ns
+     - 1.890 ns
      - not in the view
    * - shortest path in the tree, slow and fast views (``min_clock_tree_path``)
-     - 1.063 and 0.569 ns
+     - 2.798 and 1.460 ns
      - not in the view
    * - skew at the registers, slow corner, top sign-off
-     - 0.710 ns, with a mean latency of 3.02 ns
+     - 0.805 ns, with a mean latency of 3.22 ns
      - not reported apart
 
 Port budgets
@@ -369,7 +376,8 @@ These figures rest on the sector's views and are estimates:
 - the top's own sign-off timing at the sector pins, which flat timing
   checks with the sectors' netlists and parasitics (across the boundary
   setup +0.178 ns and hold +0.024 ns, flat timing, 6ec81a8);
-- the sector clock taps, set from the slow view's insertion delay;
+- the sector clock taps, set from the mean clock arrival in the sector's
+  views and, after routing, on the top's own extraction;
 - the top's IR drop and power, as far as they count the sectors' current.
 
 The gate-level runs (scan, four-state, MBIST) use cell models without
@@ -432,26 +440,30 @@ release it signs off with.
 Open items
 ----------
 
-- Sign-off. The top of the release build meets setup and hold in every
-  mode at both corners and is clean in DRC, LVS, routing and antennas, but ``u_snap1``
-  ``A_BIST_EN`` has a slew of 1.084 ns against 1.0 at the slow corner. The
-  BIST enable net feeds both snapshot SRAMs, and the last buffer of the
-  ECO's string stands halfway between their pins, 400 um from each
-  (``runs/2026-12-23-release-build.rst``).
+- Sign-off. The top of release 1.1 meets hold in every mode at both
+  corners and is clean in DRC, LVS, routing and antennas. It misses setup
+  by 0.049 ns at ``scan_out[8]``, from ``u_sector2/scan_out[0]``, in func
+  and mbist, and the slew limit on ``_45166_/B1`` by 17 ps. The flow's ECO
+  rounds read the constraints before the extraction, so they timed the
+  output against another register than sign-off does, and the last ECO stage
+  checks slew before its setup rounds, not after them
+  (``runs/2026-12-23-clean-build.rst``). The release build met both but
+  missed the slew limit on ``u_snap1`` ``A_BIST_EN``, which release 1.1 meets.
 - Area. The die, 5.054 mm2, is larger than the area goal of 4.5 mm2. At
   the goal the east strip would be 193 um wide for about 816 wires and the
   band's rows 77% full, and global routing overflowed
   (``runs/2026-12-22-top-outline.rst``).
 - Antennas. The kit's antenna deck with diode credit removed, which the
-  sign-off command does not run, is run by ``make antenna-strict``. On the
-  release build no net is above 220. Between 200 and 220 it lists the top's
-  ``_07349_`` (200.45 on Metal4) and, in each sector, ``net3559`` (218.88),
-  ``net3562`` (216.06) and ``net3611`` (205.36).
-- Sector clock offset. Flat timing of the release build puts the sectors' registers 0.42 to 0.60 ns ahead of the top's at the slow corner. ``u_sector2`` is beyond the 0.5 ns allowed, and the offsets give a setup miss of 0.322 ns from ``u_sector3`` to ``scan_out[14]`` and a hold miss of 0.003 ns on ``scan_in[11]`` in flat timing. The tree stage aims each sector's clock
-  pin at the top registers' mean less the sector's insertion delay from its
-  slow view, 1.447 ns, which is the late, derated figure, while the flat
-  netlist puts the sector's own tree at about 1.19 ns. Routing then left
-  the sector pins 0.1 to 0.34 ns earlier against the top's registers than
-  the tree stage's estimate.
+  sign-off command does not run, is run by ``make antenna-strict``. On
+  release 1.1 no net is above 220. Between 200 and 220 it lists the top's
+  ``net19325`` (200.51 on Metal3) and ``u_snapshot.sram_wdata0[62]``
+  (203.55 on Metal3) and, in each sector, ``net3559`` (218.88), ``net3562``
+  (216.06) and ``net3611`` (205.36).
+- Flat timing. Release 1.1 misses hold by 0.015 ns at the fast corner in
+  every mode, from ``scan_in[13]`` to ``u_snapshot.u_snap1.rdata[0]``.
+  Flat timing counts the input budget from the register nearest the mean
+  of every register, now a sector register, while the top's sign-off counts
+  from its own registers and meets this path. Setup and the sectors' clock
+  offsets pass.
 - Scan capture. Shift is the only test-mode timing, and the records hold no
   test patterns.

@@ -312,11 +312,26 @@ their own, ahead of the registers, and take hold margin from every SRAM
 input.
 
 At the top, each sector's ``clk`` pin gets its own buffer beside the pin. The
-buffer is fed from the top's register tree at the point whose arrival leads
-the top registers' mean by the sector's insertion delay, read from the
-sector's slow Liberty view (``max_clock_tree_path``). The sector's registers
-then see the clock at the top registers' mean, which is what both levels'
-port budgets count from. The tree builder's own balancing of macro pins
+sector's views carry the mean clock arrival at its registers, counted from
+the loads of its ``clk`` pin (``bbv_sector.clock``, 1.264 ns at the slow
+corner on the routed sector). The tree stage feeds each pin's buffer from
+the point of the top's register tree whose arrival, plus the buffer and the
+wire, comes closest to the top registers' mean less that figure. Every
+arrival here is the mean of early and late at the slow corner, as the port
+budgets count them. The sector's registers then see the clock at the top
+registers' mean, which is what both levels' port budgets count from. The
+Liberty view's ``max_clock_tree_path`` is the wrong figure for this. It is
+the latest register, late-derated, and it carries the port's driving cell,
+so it reads 1.447 ns. Aimed with it, the release build's sectors stood 0.42
+to 0.60 ns ahead of the top's registers.
+
+The tree stage works on placement estimates, which take every clock wire at
+the resistance of the lower metals. Routed, the long wires to the sector
+pins came out 0.1 to 0.34 ns faster. So the first ECO round measures each
+sector pin again on the extraction and puts buffers (``sg13g2_buf_4``)
+between the pin's own clock buffer and the pin, one at a time, until the pin
+is within half a buffer's delay of its target. A pin that ends up late is
+reported and left alone. The tree builder's own balancing of macro pins
 leaves the insertion delay out, and put the sectors' registers about 2 ns
 behind the top's (``runs/2026-12-21-top-clock-tree.rst``). The trees are
 also built without regard to the macros, which the legalizer then moves

@@ -418,3 +418,36 @@ and hold at the fast corner with minimum RC. Area is the die.
      - 0 (sign-off DRC)
      - 1,835.52 x 2,753.52
      - ``2026-12-23-release-build.rst``
+   * - sector clock round and per-group strings, scratch on the release databases
+     - a9180de
+     - ``bbv_top``
+     - last ECO stage
+     - +0.05 (flow's reading)
+     - 0.00
+     -
+     -
+     - 0 antenna violations
+     - 1,835.52 x 2,753.52
+     - ``2026-12-23-sector-clock-and-last-eco.rst``
+   * - clean build, make signoff as one command
+     - a9180de
+     - ``bbv_sector``
+     - sign-off, SIGNOFF PASS
+     - +0.041
+     - 0.00
+     - +0.052
+     - 0
+     - 0 (sign-off DRC)
+     - 1,495.68 x 476.28 (sector)
+     - ``2026-12-23-clean-build.rst``
+   * - clean build, make signoff as one command
+     - a9180de
+     - ``bbv_top``
+     - sign-off, 1 endpoint and 1 slew pin over
+     - -0.049 (func, mbist)
+     - -0.049
+     - +0.063
+     - 123
+     - 0 (sign-off DRC)
+     - 1,835.52 x 2,753.52
+     - ``2026-12-23-clean-build.rst``

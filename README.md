@@ -14,14 +14,16 @@ clock.
 The die is 1.5 times as tall as it is wide (1,835.52 x 2,753.52 um): the
 sectors are stacked on the west, the cluster buses come down an east strip,
 and the top's logic lies in a band south of the stack (`doc/spec.rst`,
-Floorplan). The picture is the routed top of the release build.
+Floorplan). The picture is the routed top of the clean build of a9180de.
 
-**Not signed off.** The release build (commit c7cfea5, built from a clean
-checkout, `runs/2026-12-23-release-build.rst`) gives SIGNOFF PASS on
-`bbv_sector`. On `bbv_top` it meets setup and hold in every mode and corner,
-and fails on one pin: `u_snap1` `A_BIST_EN` has a slew of 1.084 ns against
-1.0 at the slow corner. The top's sign-off ends in SIGNOFF FAIL with 27 checks passing, DRC and LVS clean: the slew miss and the area goal are open rows, and the slack check failed only on a row of `signoff/pending` that the build had made stale, since removed. Flat timing across the levels fails on the
-sectors' clock offset. Every figure in the table comes from the release
+**Not signed off.** The clean build of a9180de (`make signoff` run as one
+command from a clean checkout, `runs/2026-12-23-clean-build.rst`) gives
+SIGNOFF PASS on `bbv_sector`, also with `--release`. On `bbv_top` it
+ends in SIGNOFF FAIL with 27 checks passing and DRC and LVS clean: one
+output misses setup by 0.049 ns, one pin's slew is 17 ps over its limit,
+and the area goal is not met. Flat timing across the levels now has the
+sectors' clocks on the top's mean, and misses hold by 0.015 ns on one
+endpoint at the fast corner. Every figure in the table comes from that
 build unless its last column says otherwise.
 
 | target | specification | measured | run |
@@ -32,19 +34,19 @@ build unless its last column says otherwise.
 | size | about 82,000 cells, 18 SRAMs | 82,923 cells after synthesis (4 x 8,751 + 47,919), 18 SRAMs; 12,039 placed a sector | `runs/2026-12-21-first-synthesis.rst`, sector sign-off |
 | `bbv_sector` setup, all modes, slow corner, max RC | no violation | +0.041 ns (func, mbist); +25.9 ns (shift) | sector sign-off |
 | `bbv_sector` hold, all modes, fast corner, min RC | no violation | +0.052 ns | sector sign-off |
-| `bbv_sector` DRC, LVS, antennas, slew | clean | clean (DRC 495 s) | sector sign-off |
+| `bbv_sector` DRC, LVS, antennas, slew | clean | clean (DRC 455 s) | sector sign-off |
 | `bbv_sector` static IR drop | 2% (sector's share of 3%) | 0.16% | sector sign-off |
 | `bbv_sector` clock | tree built, ports near the mean | latency 1.48 ns, skew 0.18 ns, port skew 0.15 ns | sector sign-off |
-| `bbv_top` setup, slow corner, max RC | no violation | +0.006 ns in func and mbist (at `scan_out[14]`); +8.10 ns in shift | top sign-off |
-| `bbv_top` hold, fast corner, min RC | no violation | +0.023 ns in shift; +0.099 ns in func and mbist | top sign-off |
-| `bbv_top` slew, capacitance, fanout | Liberty limits, fanout 8 | **fail** on one pin: `u_snap1` `A_BIST_EN`, 1.084 ns against 1.0 at the slow corner; capacitance and fanout pass | top sign-off |
+| `bbv_top` setup, slow corner, max RC | no violation | **fail** on one endpoint in func and mbist: -0.049 ns, `u_sector2/scan_out[0]` to `scan_out[8]`; shift passes | top sign-off |
+| `bbv_top` hold, fast corner, min RC | no violation | +0.063 ns in every mode | top sign-off |
+| `bbv_top` slew, capacitance, fanout | Liberty limits, fanout 8 | **fail** on one pin: `_45166_/B1`, 2.524 ns against 2.507 at the slow corner; capacitance and fanout pass | top sign-off |
 | `bbv_top` clock tree | slew 150 ps (typical), fanout 8 | pass | top sign-off |
 | `bbv_top` routing, antennas, LVS | clean | router markers 0, antennas clean, LVS clean | top sign-off |
-| `bbv_top` DRC | clean | clean (the kit's deck, 3,392 s) | top sign-off |
-| `bbv_top` clock | tree built | mean latency 3.02 ns at the registers (slow corner), skew 0.71 ns, port skew 0.23 ns | top sign-off |
-| `bbv_top` static IR drop | 1% (top's share of 3%) | 0.28% on VDD (3.32 mV), 0.27% on VSS (3.28 mV), fed at the strap ends of `signoff/bbv_top.sources.toml`; 0.440% with the sector's 0.162% (`make check-ir-split`, pass) | top sign-off; `make check-ir-split` |
-| flat timing across both levels, three modes | no violation | **fail**: `u_sector2`'s registers 0.601 ns ahead of the top's at slow, beyond the 0.5 ns allowed (the others 0.42 to 0.47 ns); setup -0.322 ns in func and mbist at slow on one endpoint, `u_sector3/threshold_q[8]` to `scan_out[14]`, which the top alone times at +0.006 ns; hold -0.003 ns at fast in every mode, `scan_in[11]` to a top scan flop, whose input budget counts from a sector register | `make flat-timing` |
-| strict antenna deck (no diode credit) | no net above a ratio of 220 | pass: no net above 220; listed between 200 and 220 are the top's `_07349_` (200.45 at Metal4) and, in each of the four sectors, `net3559` (218.88 at Metal3), `net3562` (216.06) and `net3611` (205.36 at Metal4) | `make antenna-strict` |
+| `bbv_top` DRC | clean | clean (the kit's deck, 4,120 s) | top sign-off |
+| `bbv_top` clock | tree built | mean latency 3.22 ns at the registers (slow corner), skew 0.81 ns, port skew 0.235 ns | top sign-off |
+| `bbv_top` static IR drop | 1% (top's share of 3%) | 0.27% on VDD (3.21 mV), 0.31% on VSS (3.66 mV), fed at the strap ends of `signoff/bbv_top.sources.toml`; 0.468% with the sector's 0.162% (`make check-ir-split`, pass) | top sign-off; `make check-ir-split` |
+| flat timing across both levels, three modes | no violation | **fail** on one endpoint: hold -0.015 ns at fast in every mode, `scan_in[13]` to `u_snapshot.u_snap1.rdata[0]`; setup +0.052 ns; sectors' registers -0.109 to +0.001 ns from the top's (0.5 ns allowed) | `make flat-timing` |
+| strict antenna deck (no diode credit) | no net above a ratio of 220 | pass: no net above 220; listed between 200 and 220 are the top's `net19325` (200.51 at Metal3) and `u_snapshot.sram_wdata0[62]` (203.55 at Metal3) and, in each of the four sectors, `net3559` (218.88 at Metal3), `net3562` (216.06) and `net3611` (205.36 at Metal4) | `make antenna-strict` |
 | outline | about 1.5 times as tall as wide | 1,835.52 x 2,753.52 um, 1.500 (`make check-outline` on the final database); 5.054 mm2, goal 4.5 mm2 not met | `make check-outline` |
 | channels between partitions | at most 40 um | 30 um | top floorplan |
 | scan chains | 4 a partition and 4 at the top, within 10% | 20 chains of 502 to 503 flops (0.2%), shifted on the routed netlists; the sector's 4 of 394 to 395 | `make scan-sim` |
@@ -54,27 +56,33 @@ build unless its last column says otherwise.
 | coverage | 90% of lines and branches | top 99.3% lines, 99.1% branches; sector 99.5%, 99.0% | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7%, 75%; sector 90%, 95% | `runs/2026-12-21-mutants.rst` |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the release build of commit c7cfea5. It is released with
-the design not signed off, for the reasons under Status: one slew miss on
-the top, the sectors' clock offset in flat timing and the area goal. The
-hand-off views are those of `make handoff` on this build
-(`doc/integration.rst`).
+Release 1.1 is the clean build of commit a9180de: `make signoff` run as
+one command, at the default 8 threads, in a fresh clone with an empty
+build folder (`runs/2026-12-23-clean-build.rst`). It took 4 h 11 min, of
+which the sector took 8 min to its views, the top 2 h 13 min from there to
+GDS, the top's sign-off 68 min (DRC 4,120 s) and the strict antenna deck
+23 min. It ended with an error, since the top's sign-off and flat timing
+fail; every other step passed. It is released with the design not signed
+off, for the reasons under Status. The hand-off views are those of `make
+handoff` on this build (`doc/integration.rst`).
 
-Signed off: `bbv_sector` (SIGNOFF PASS). Met on the top: setup and hold in
-all three modes at both corners, DRC, LVS, routing, antennas (also the strict deck), the IR drop and the clock checks. Open: the items under Status.
+Signed off: `bbv_sector` (SIGNOFF PASS, also with `--release`). Met on the
+top: hold in all three modes at both corners, setup in shift, DRC, LVS,
+routing, antennas, the IR drop and the clock checks, and the project's
+outline, scan, four-state, MBIST, memory report, hand-off and IR sum
+checks. Open: the items under Status.
 
-To rebuild it, run `make signoff` from a clean checkout with an empty
-build folder, at the default 8 threads. On the release build it did not
-run through as one command: it stopped after 2 h 53 min in the top's last
-ECO stage, which crashed in the router's antenna repair, and after the fix
-the rest ran as separate targets in the same folder
-(`runs/2026-12-23-release-build.rst`). From an empty folder the sector takes
-about 10 minutes to its views, the top about 2 h 45 min to GDS (with the machine shared), the sector's
-sign-off 8 to 9 minutes and the top's 57 minutes (DRC 3,392 s). The flow is not repeatable
-from run to run after the tree repair, so a rebuild gives figures close to,
-not equal to, these.
+To rebuild it, run `make signoff` from a clean checkout with an empty build
+folder. The flow is not repeatable from run to run after the tree repair,
+so a rebuild gives figures close to, not equal to, these. Release 1.0
+(c7cfea5) is recorded in `runs/2026-12-23-release-build.rst`.
+
+The ECO scripts at the head of the tree differ from a9180de, with the fix
+for the top's two misses described under Status. That fix was tried on this
+build's ECO database in a scratch run only, and no build has been signed
+off with it.
 
 ## Status
 
@@ -83,33 +91,30 @@ of the 1.5 floorplan, rows 19 to 28); reference model and generated cases;
 the RTL of both levels at full size with `CLUSTERS_PER_SECTOR` = 4, frozen;
 the self-checking bench (eleven runs) with coverage and mutants above their
 bars at both levels; constraints per mode and level; the sector, signed off;
-the top placed, routed and streamed on the 1.5 floorplan, meeting setup and
-hold at sign-off; the top's outline check; the scan shift through all 20
-chains, the four-state run and MBIST with the memory report on the routed
-netlists; the strict antenna deck; the hand-off views of both levels with
-their standalone SDC, which read cleanly in a plain timer, and the sector's
-budgets table; CI on the placed sector's views.
+the top placed, routed and streamed on the 1.5 floorplan; the sectors'
+clock pins aimed at the top's mean and set again after routing; the top's
+outline check; the scan shift through all 20 chains, the four-state run and
+MBIST with the memory report on the routed netlists; the strict antenna
+deck; the hand-off views of both levels with their standalone SDC, which
+read cleanly in a plain timer, and the sector's budgets table; `make
+signoff` as one command from a clean checkout; CI on the placed sector's
+views.
 
 Open:
-- top slew on one pin, `u_snap1` `A_BIST_EN`, 1.084 ns against 1.0 at the
-  slow corner. The BIST enable net feeds both snapshot SRAMs, 800 um apart,
-  and the last ECO stage's string of buffers ends halfway between them, so
-  its last buffer drives 400 um to each pin. The fix is a string to each
-  group of far loads, not to their centre; it is not built;
-- flat timing: `u_sector2`'s registers are clocked 0.601 ns ahead of the top's at the slow corner, against 0.5 ns allowed, and the offsets cost a setup miss of 0.322 ns on `scan_out[14]` and a hold miss of 0.003 ns on `scan_in[11]` (`make flat-timing`). The sectors' registers are clocked ahead of the
-  top's because the tree stage aims each sector's clock pin at the top's
-  mean less the sector's insertion delay from its slow view (1.447 ns, the
-  late, derated figure), while the flat netlist puts the sector's own tree
-  at about 1.19 ns, and because routing left the sector pins 0.1 to 0.34 ns
-  earlier against the top's registers than the tree stage's estimate. Not
-  fixed: the target should use the sector's mean insertion delay and be
-  corrected after routing;
+- top setup on one endpoint, -0.049 ns at `scan_out[8]` from
+  `u_sector2/scan_out[0]` in func and mbist. The flow's ECO rounds read the
+  constraints before the extraction, so the output budget counted from
+  another register than sign-off's, and they timed the path at +0.114 ns;
+- top slew on one pin, `_45166_/B1`, 2.524 ns against 2.507 at the slow
+  corner. The last ECO stage lists slew misses before its setup rounds,
+  which resize cells afterwards;
+- flat timing: hold -0.015 ns at the fast corner on one endpoint,
+  `scan_in[13]` to `u_snapshot.u_snap1.rdata[0]`. Flat timing counts the
+  input budget from a sector register now that the sectors' clocks sit on
+  the top's mean (`runs/2026-12-23-clean-build.rst`);
 - the die area: 5.054 mm2 against the goal of 4.5 mm2 (`signoff/pending`);
-- `make signoff` has not run through as one command (see Release 1.0).
-  `signoff run --release` on the release build gives SIGNOFF PASS on
-  `bbv_sector` and SIGNOFF FAIL on `bbv_top`, on the slew miss, the area
-  goal, the stale slack row and its record comparison, which it made before
-  the recorded run had written the build's figures;
+- `signoff run --release` on the top was not run on this build; it would
+  fail on the same items;
 - the top's floorplan check in CI no longer sees the pins, which the top
   places in global placement; they are checked on the placed database.
 
