@@ -35,27 +35,29 @@ if { ![info exists ::env(ECO_FIX_EDITS)] } {
     file delete $nominal
   }
 
+  # One session of this script's edits, or one setup round, on a fresh
+  # extraction of its input
+  proc run_session { script input output } {
+    extract_slow $input $::env(ECO_SPEF)
+    set ::env(ECO_INPUT) $input
+    set ::env(ECO_OUTPUT) $output
+    exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
+  }
+
   set ::env(ECO_CORNER) slow
   set ::env(ECO_SDC) [file dirname $::env(SDC_FILE)]/$::env(DESIGN_NAME).func.sdc
   set ::env(ECO_SPEF) $::env(WORK_HOME)/12_eco_fix_slow.spef
+  set ::env(ECO_REPAIR) setup
 
-  extract_slow $stage_input $::env(ECO_SPEF)
   set ::env(ECO_FIX_EDITS) 1
-  set ::env(ECO_INPUT) $stage_input
-  set ::env(ECO_OUTPUT) $edited
-  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+  run_session [info script] $stage_input $edited
   unset ::env(ECO_FIX_EDITS)
 
   # Setup rounds until one finds nothing to change, at most three, since a
   # round's own new wires are only seen by the next one's extraction
-  set ::env(ECO_REPAIR) setup
   set input $edited
   for { set round 1 } { $round <= 3 } { incr round } {
-    extract_slow $input $::env(ECO_SPEF)
-    set ::env(ECO_INPUT) $input
-    set ::env(ECO_OUTPUT) $::env(WORK_HOME)/12_eco_fix_setup_$round.odb
-    exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $scripts/eco_round.tcl \
-      >@ stdout 2>@ stderr
+    run_session $scripts/eco_round.tcl $input $::env(WORK_HOME)/12_eco_fix_setup_$round.odb
     set input $::env(ECO_OUTPUT)
     set file [open $input.cells]
     set cells [string trim [read $file]]
@@ -65,6 +67,15 @@ if { ![info exists ::env(ECO_FIX_EDITS)] } {
       break
     }
   }
+  # The setup rounds size cells and can leave a net over its slew limit: a
+  # sg13g2_nand2_1 drove 269 fF at 2.52 ns against 2.51. The edits run once
+  # more on their result, then one last setup round.
+  set ::env(ECO_FIX_EDITS) 1
+  run_session [info script] $input $::env(WORK_HOME)/12_eco_fix_edits_2.odb
+  unset ::env(ECO_FIX_EDITS)
+  run_session $scripts/eco_round.tcl $::env(ECO_OUTPUT) $::env(WORK_HOME)/12_eco_fix_setup_last.odb
+  set input $::env(ECO_OUTPUT)
+
   file copy -force $input $stage_output
   file delete $::env(ECO_SPEF)
   exit
@@ -77,6 +88,8 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
 }
 read_db $::env(ECO_INPUT)
+# The extraction comes before the constraints, as in an ECO round
+read_spef $::env(ECO_SPEF)
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file dirname [info script]]/routing.tcl
@@ -292,6 +305,12 @@ proc add_clock_buffer { driver_net master loads name } {
     lassign [$load getAvgXY] -> x y
     set xs [expr { $xs + $x }]
     set ys [expr { $ys + $y }]
+  }
+  # The edits run twice, so a name may be taken
+  set base $name
+  set index 0
+  while { [$block findInst ${name}_buffer] != "NULL" || [$block findNet $name] != "NULL" } {
+    set name ${base}_[incr index]
   }
   set buffer [odb::dbInst_create $block $master ${name}_buffer]
   set net [odb::dbNet_create $block $name]

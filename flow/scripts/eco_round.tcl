@@ -7,7 +7,15 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
 }
 read_db $::env(ECO_INPUT)
-# The mode's case analysis stays: these are the constraints that sign-off reads
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints find as they are read. Sign-off reads them on the
+# extraction, so we do too: read first, the constraints chose another
+# register and timed u_sector2/scan_out[0] to scan_out[8] at +0.114 ns,
+# which sign-off timed at -0.049 ns. The extraction is read again, so that
+# the SDC's port loads reach each net's reduced model. The mode's case
+# analysis stays: these are the constraints that sign-off reads.
+read_spef $::env(ECO_SPEF)
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file dirname [info script]]/routing.tcl
