@@ -140,9 +140,9 @@ its floorplan is checked, and `signoff run --early` runs on its netlist with
 the same views. The placed views have ideal clocks and placement parasitics,
 so their timing is an estimate and they serve only these checks. CI does not
 route the sector, and every sign-off build reads the routed sector's views
-in `build/bbv_sector/abstract/`. A dry run of `.ci/run` at 513f1b0 on a
-clean clone with an empty HOME took 5.8 minutes, most of it in the top's
-mutant runs.
+in `build/bbv_sector/abstract/`. A dry run of `.ci/run` at dcd14ed on a
+clean clone with an empty HOME passed in 6.2 minutes, most of it in the
+top's mutant runs.
 
 `make signoff` builds both levels from their sources to GDS, writes the
 hand-off views and checks their constraints, tables the sector's budgets,
