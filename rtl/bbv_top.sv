@@ -141,12 +141,14 @@ module bbv_top (
   );
 
   // The core reset is caught asynchronously at the port, so the port sees even a
-  // two-cycle core reset pulse. A port reset reaches the core as its request
-  // falling, since the request register is cleared with the port.
+  // core reset pulse shorter than a clock cycle. Its output is only data into the
+  // port's core-state synchronizer, so it is not bypassed in test mode, where a
+  // bypass would let such a pulse pass unseen. A port reset reaches the core as
+  // its request falling, since the request register is cleared with the port.
   reset_sync u_core_reset_at_port (
     .clk       (port_clk),
     .rst_in_n  (rst_n),
-    .test_mode (test_mode),
+    .test_mode (1'b0),
     .rst_out_n (core_reset_at_port_n)
   );
 

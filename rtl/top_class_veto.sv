@@ -1,8 +1,9 @@
 // Class reduction, prescale and veto word of a judged map.
 // Three stages follow the pair tests: class OR and partial pair counts, then the
 // prescale decision from the counters, then the output registers. The map is
-// issued, counted and prescaled in that last stage, only while run enable stays
-// set, so a map discarded by RUN or BIST leaves no trace.
+// issued and prescaled in that last stage, and its counts are handed to the
+// registers, only while run enable stays set, so a map discarded by RUN or BIST
+// leaves no trace.
 module top_class_veto #(
   parameter  int CLUSTERS_PER_SECTOR = 3,
   localparam int CLUSTERS = 4 * CLUSTERS_PER_SECTOR,
@@ -156,7 +157,6 @@ module top_class_veto #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       veto_valid <= 1'b0;
-      veto_increment <= '0;
       for (int c = 0; c < 4; c++) begin
         prescale_count[c] <= '0;
       end
@@ -168,7 +168,6 @@ module top_class_veto #(
       summary_data <= '0;
     end else begin
       veto_valid <= issue;
-      veto_increment <= {4{issue}} & class_vetoed_decide;
       for (int c = 0; c < 4; c++) begin
         if (issue && class_matched_decide[c] && class_active[c]) begin
           prescale_count[c] <= keep_decide[c] ? 16'd0 : prescale_count[c] + 16'd1;
@@ -197,8 +196,7 @@ module top_class_veto #(
 
   assign veto_word = {map_number[2:0], pair_count_q, veto_q, class_vetoed_q, class_matched_q};
   assign summary_valid = veto_valid;
-  // The map is counted in the cycle its number is taken, so a counter clear in
-  // that cycle either comes before both or wins over the count
   assign map_increment = issue;
+  assign veto_increment = {4{issue}} & class_vetoed_decide;
 
 endmodule

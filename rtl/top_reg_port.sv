@@ -4,7 +4,8 @@
 // accepts. Request and acknowledge are four-phase through two-flop synchronizers.
 // The port side also sees the core's reset, and a port reset clears the request,
 // so that an access is performed at most once and acknowledged only when
-// performed or ended by a core reset.
+// performed or ended by a core reset. The core reset reaches each side only
+// through that side's synchronizers.
 module top_reg_port (
   input  logic        port_clk,
   input  logic        port_rst_n,
@@ -44,8 +45,8 @@ module top_reg_port (
   port_state_t port_state;
   logic        port_request;
   logic        ack_sync;
-  logic        ack_sync_rst_n;
   logic        core_running;
+  logic        core_running_q;
   logic        access_lost;
   logic [1:0]  request_age;
   logic        forward;
@@ -59,6 +60,9 @@ module top_reg_port (
   logic        request_low;
   logic        request_low_seen;
   logic        request_dropped;
+  logic        port_running;
+  logic        port_saw_reset;
+  logic        port_caught_up;
   logic        accept;
   logic        core_ack;
 
@@ -71,14 +75,9 @@ module top_reg_port (
     .q     (core_running)
   );
 
-  // A core reset clears the acknowledge synchronizer at once. An acknowledge
-  // still crossing when the core resets is then never taken, and the access
-  // ends as lost once core_running has followed.
-  assign ack_sync_rst_n = port_rst_n & core_reset_at_port_n;
-
   sync_2ff #(.WIDTH(1)) u_ack_sync (
     .clk   (port_clk),
-    .rst_n (ack_sync_rst_n),
+    .rst_n (port_rst_n),
     .d     (core_ack),
     .q     (ack_sync)
   );
@@ -86,20 +85,26 @@ module top_reg_port (
   // We forward a request only in its third cycle. By then the core's reset state
   // has crossed its synchronizer, so a core reset that began before the request
   // makes it wait rather than get lost. The acknowledge synchronizer reads low out
-  // of either reset whatever the core drives, but core_running rises only after
+  // of a port reset whatever the core drives, but core_running rises only after
   // that synchronizer has sampled twice, so its low is then an observation.
+  // core_running must also have been high at the edge before. A core reset that
+  // followed an earlier one closely can show the core side a low and a high of
+  // core_running that both came from the earlier reset, and this keeps the port
+  // from forwarding anything while that second reset is still crossing.
   assign forward = port_state == PORT_IDLE && reg_req && reg_addr != PORT_STATUS && request_age == 2'd2
-                   && core_running && !ack_sync;
+                   && core_running && core_running_q && !ack_sync;
 
   always_ff @(posedge port_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       port_state <= PORT_IDLE;
+      core_running_q <= 1'b0;
       request_age <= '0;
       port_request <= 1'b0;
       access_lost <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
+      core_running_q <= core_running;
       if (port_state == PORT_IDLE && reg_req && !forward) begin
         request_age <= request_age == 2'd2 ? 2'd2 : request_age + 2'd1;
       end else begin
@@ -170,8 +175,22 @@ module top_reg_port (
     .q     (request_sync)
   );
 
-  // The request synchronizer reads low out of reset, which is no sign that the
-  // port withdrew its request, so we count a low request only after two samples.
+  // The port learns of a core reset two port cycles late, and in that time it
+  // can forward a request to a core that is already out of reset. Out of reset
+  // we therefore wait until the port's core_running has been seen low and then
+  // high, which tells us that the port has ended whatever it forwarded before it
+  // saw the reset. The low lasts at least two port cycles, so this needs the core
+  // clock to be at least twice as fast as the port clock.
+  sync_2ff #(.WIDTH(1)) u_port_running_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_running),
+    .q     (port_running)
+  );
+
+  // The synchronizers read low out of reset, which is no sign that the port
+  // withdrew its request or saw the reset, so we count a low only after two
+  // samples.
   assign request_low = !request_sync;
   assign accept = core_state == CORE_IDLE && !request_low && request_low_seen;
 
@@ -179,16 +198,24 @@ module top_reg_port (
     if (!rst_n) begin
       core_state <= CORE_IDLE;
       core_settle <= '0;
+      port_saw_reset <= 1'b0;
+      port_caught_up <= 1'b0;
       request_low_seen <= 1'b0;
       request_dropped <= 1'b0;
       core_ack <= 1'b0;
       access_start <= 1'b0;
     end else begin
       core_settle <= {core_settle[0], 1'b1};
+      if (core_settle[1] && !port_running) begin
+        port_saw_reset <= 1'b1;
+      end
+      if (port_saw_reset && port_running) begin
+        port_caught_up <= 1'b1;
+      end
       access_start <= accept;
       case (core_state)
         CORE_IDLE: begin
-          if (core_settle[1] && request_low) begin
+          if (port_caught_up && request_low) begin
             request_low_seen <= 1'b1;
           end
           if (accept) begin

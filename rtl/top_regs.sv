@@ -112,6 +112,8 @@ module top_regs #(
   logic            map_end_q;
 
   logic            count_clear;
+  logic [2:0]      map_pending;
+  logic [3:0]      veto_pending [3];
   logic [15:0]     veto_count [4];
   logic [15:0]     drop_count;
   logic            align_sticky;
@@ -316,8 +318,31 @@ module top_regs #(
     end
   end
 
-  // Counters, a clear in the same cycle wins over a count
+  // Counters
+  // The logger knows a map's dropped pairs three cycles after the map is
+  // issued, so the map's other counts wait for them and all three counters
+  // take the map in that cycle. A clear from the issue cycle on wins over all
+  // three, which keeps the map number equal to MAP_COUNT before the map.
   assign count_clear = local_write && access_addr == COUNT_CLEAR;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_pending <= '0;
+      for (int s = 0; s < 3; s++) begin
+        veto_pending[s] <= '0;
+      end
+    end else if (count_clear) begin
+      map_pending <= '0;
+      for (int s = 0; s < 3; s++) begin
+        veto_pending[s] <= '0;
+      end
+    end else begin
+      map_pending <= {map_pending[1:0], map_increment};
+      veto_pending[0] <= veto_increment;
+      veto_pending[1] <= veto_pending[0];
+      veto_pending[2] <= veto_pending[1];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -332,11 +357,11 @@ module top_regs #(
       for (int c = 0; c < 4; c++) begin
         veto_count[c] <= '0;
       end
-    end else begin
-      map_count <= map_count + 16'(map_increment);
+    end else if (map_pending[2]) begin
+      map_count <= map_count + 16'd1;
       drop_count <= drop_count + {9'd0, drop_increment};
       for (int c = 0; c < 4; c++) begin
-        veto_count[c] <= veto_count[c] + 16'(veto_increment[c]);
+        veto_count[c] <= veto_count[c] + 16'(veto_pending[2][c]);
       end
     end
   end

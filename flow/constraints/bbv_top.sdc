@@ -78,17 +78,19 @@ set_output_delay {*}$port_outside -max 20.0 $port_outputs
 # Their arrival at the clock edge only marks them as driven, and the bound below replaces it.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_input_delay 0.0 -clock port_clk [get_ports reg_rst_n]
-# Both resets assert asynchronously, rst_n in both domains and reg_rst_n in its own, and only their release is timed,
-# through the synchronizers. The assertion needs no more than a bound, so we give it two core periods.
+# Both resets assert asynchronously and only their release is timed, through the synchronizers. rst_n also clears
+# the port's copy of the core reset, which reaches the port's logic only through a further synchronizer. The
+# assertion needs no more than a bound, so we give it two core periods.
 set_max_delay 15.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # An asynchronous assertion has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Register port handshake
 if {!$shift} {
-    # From port_clk to clk run only the request synchronizer and the address and write data, which are held
-    # from the request until the core copies them after the synchronizer. We bound these to one core period,
-    # so the data settles before the synchronized request can take it.
+    # From port_clk to clk run only the request synchronizer, the synchronizer of the port's view of the core
+    # reset, and the address and write data, which are held from the request until the core copies them after
+    # the synchronizer. We bound these to one core period, so the data settles before the synchronized request
+    # can take it.
     set_max_delay 7.5 -ignore_clock_latency -from [get_clocks port_clk] -to [get_clocks clk]
     # The two clocks are unrelated, so this crossing has no hold check.
     set_false_path -hold -from [get_clocks port_clk] -to [get_clocks clk]
