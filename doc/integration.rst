@@ -262,25 +262,15 @@ Resets
 Both resets are low active, asserted asynchronously without a clock and
 released two clock edges after the pin rises, through a two-flop
 synchronizer. ``rst_n`` resets the core and the sectors, released on
-``clk``, and the register port sees it through a synchronizer that the pin
-clears. ``reg_rst_n`` resets the register port, released on ``port_clk``.
-It has no synchronizer into the core. A register-port reset clears the
-port's request register, so it reaches the core as the request falling. In
-test mode the pins drive the flops' resets directly.
-
-A core reset alone returns every core register to its reset value, clears
-RUN, discards any map in the pipeline and leaves the lookups and the
-snapshot log undefined, so software must reload the lookups before it sets
-RUN. An access that the port has passed to the core when a core reset
-begins, however short, ends with ``reg_ack`` and ``reg_rdata`` = 0 once the
-core is out of reset, and ``PORT_STATUS`` bit 1 is set. While the core is
-in reset, requests wait without ``reg_ack``.
-
-A register-port reset alone lowers ``reg_ack`` and abandons the access in
-flight, which may or may not have been performed. The core keeps running,
-and an access raised in the first cycle after the reset is performed once
-and acknowledged. After reset every control output is known at every edge
-(four-state run, ``tb/gls``, 6ec81a8).
+``clk``. The register port catches it in a reset synchronizer on
+``port_clk`` and reads that only through a second synchronizer.
+``reg_rst_n`` resets the register port, released on ``port_clk``. It has no
+synchronizer into the core. A register-port reset clears the port's request
+register, so it reaches the core as the request falling. In test mode the
+pins drive the flops' resets directly. What each reset does to registers and
+to an access in flight is stated in ``doc/interface.rst`` (Resets). After
+reset every control output is known at every edge (four-state run,
+``tb/gls``).
 
 
 Register port
@@ -310,8 +300,9 @@ shifted correctly on the routed netlists of both levels (``tb/gls``,
 
 ``test_mode`` is static and high only for scan. It switches the test clock
 mux from ``reg_clk`` to ``clk``, so that the register port's flops shift
-with the rest, and it bypasses the three reset synchronizers, so that
-``rst_n`` and ``reg_rst_n`` reach the flops directly. Shift is the only
+with the rest, and it bypasses the two domains' reset synchronizers, so
+that ``rst_n`` and ``reg_rst_n`` reach the flops' resets directly. The
+port's copy of the core reset is data, not a reset, and is not bypassed. Shift is the only
 timing mode with ``test_mode`` high, and the records hold no test patterns.
 
 
@@ -331,12 +322,14 @@ functional period and is timed like functional mode. The procedure:
 #. Read each instance's result register: bit 0 done, bit 1 fail, bit 2
    the port of the first failure (0 for port A or the single port, 1 for
    port B) and bits 15:8 its address.
-#. Reload the lookups before setting RUN, since the march leaves the
-   lookups and the snapshot log undefined.
+#. Reload the lookups, then set RUN. RUN must not be set before the march
+   is done and the lookups are reloaded, since the march leaves the lookups
+   and the snapshot log undefined.
 
-Lookup and snapshot accesses wait until the march is done, and a second
-start is ignored. A passing instance reads 0x00000001 and ``BIST_STATUS``
-0x00000002, as all 18 did on the routed netlists of both levels.
+Which accesses wait for the march, and what it keeps, is stated in
+``doc/interface.rst`` (MBIST, Where requests meet). A passing instance
+reads 0x00000001 and ``BIST_STATUS`` 0x00000002, as all 18 did on the
+routed netlists of both levels.
 
 .. list-table:: Result registers
    :header-rows: 1

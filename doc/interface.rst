@@ -54,8 +54,9 @@ run enable is set. It then takes 72 words. The map is discarded when:
   ``LINK_STATUS`` bit 1 is set and that word begins a new map.
 - run enable is cleared. No error bit is set.
 
-A valid word without ``start`` while the receiver is idle sets
-``LINK_STATUS`` bit 2 and is ignored. Because the top issues a veto only when
+A valid word without ``start`` while the receiver is idle and run enable is
+set sets ``LINK_STATUS`` bit 2 and is ignored. While run enable is clear the
+link is ignored and no bit is set. Because the top issues a veto only when
 all four sectors deliver the same map (see `Veto word`_), a start seen on
 some links but not all produces no veto word and sets ``STATUS`` bit 2.
 
@@ -130,8 +131,9 @@ Pair tests
 ~~~~~~~~~~
 
 Every pair of found clusters (i, j), i < j, in different sectors is tested.
-There are 6 N^2 such pairs (96 for N = 4, 54 for N = 3). Pairs are numbered from 0 in
-increasing order of i and then j. With phi = 12 k + column:
+There are 6 N^2 such pairs (96 for N = 4, 54 for N = 3). Pairs are numbered
+over all 6 N^2 slot pairs (i, j), found or not, from 0 in increasing order of
+i and then j. With phi = 12 k + column:
 
 - theta: \|theta_i + theta_j - ``THETA_SUM``\| <= ``THETA_WIN`` (centre-of-mass codes),
 - phi: with dphi = (phi_i - phi_j) mod 48, \|dphi - 24\| <= ``PHI_WIN``,
@@ -291,7 +293,8 @@ An access is performed at most once. It is acknowledged only when it has been
 performed, with one exception, a core reset during the access (below).
 Registers are 32 bits at word addresses. A read of an unused address or of a
 write-only register returns 0, and a write to it or to a read-only field is
-acknowledged and has no effect.
+acknowledged and has no effect. Bits outside a register's fields read 0 and
+ignore writes.
 
 Resets
 ~~~~~~
@@ -308,13 +311,18 @@ domain, and a register-port reset reaches the core as the request falling.
 - An access that the register port has passed to the core when a core reset
   begins, however short, is ended: ``reg_ack`` rises with ``reg_rdata`` = 0
   once the core is out of reset, and ``PORT_STATUS`` bit 1 is set. The write
-  may or may not have been performed.
+  may have been performed before the reset, never after it. The port sees a
+  core reset up to two port cycles late, so an access that the core had
+  performed before the reset began may instead be acknowledged as
+  performed, with its read data, when ``reg_ack`` rises less than two port
+  cycles after the reset began.
 - While the core is in reset, as the port sees it, the port accepts no access
   to the core: ``reg_req`` waits without ``reg_ack`` until the core is out of
   reset, and the access is then performed. ``PORT_STATUS`` is always served.
 - A register-port reset alone lowers ``reg_ack`` and abandons the access in
   flight, which may or may not be performed and is never acknowledged. The
-  core keeps running. An access raised in the first cycle after the reset
+  host must lower ``reg_req`` while ``reg_rst_n`` is low. The core keeps
+  running. An access raised in the first cycle after the reset
   ends is performed once and acknowledged.
 
 Register map
@@ -429,7 +437,9 @@ Sector k's registers are at 0x200 (k+1) plus the offsets of the sector table.
      - PORT_STATUS
      - RO
      - 0
-     - 0 core in reset, 1 access lost (sticky, cleared by reading it)
+     - 0 core in reset, as the port sees it, including the first two port
+       cycles after a register-port reset, 1 access lost (sticky, cleared by
+       reading it)
 
 .. list-table:: Sector registers (offsets)
    :header-rows: 1
@@ -484,7 +494,9 @@ that set throughout, however long its clusters take to reach the top. A write
 performed up to cycle t+2 therefore applies to map m, and a later one from
 map m+1. ``CTRL`` applies at once: setting RUN lets the next start word begin
 a map, and clearing it discards the map in progress, and no veto word
-leaves the block after the cycle in which the write is performed.
+leaves the block after the cycle in which the write is performed. Every map
+whose veto word has not left the block is discarded, and is neither
+counted, prescaled nor logged.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -505,7 +517,11 @@ Where requests meet
        return the held words, so the four words always belong to one record,
        even when the logger overwrites it between the reads.
    * - counter cleared while counting
-     - The clear wins: an event counted in the clear's cycle is lost.
+     - The clear wins: an event counted in the clear's cycle is lost. The
+       counters take a map in the same cycle, up to three cycles after its
+       ``veto_valid``, and a clear from the cycle before ``veto_valid`` until
+       then wins over all three, so after a clear either every counter
+       counts the map or none does.
    * - settings written mid-map
      - See `Staged settings`_.
    * - BIST started mid-traffic
@@ -513,7 +529,8 @@ Where requests meet
        the pipeline are discarded, and no veto word is issued until software
        sets RUN again.
    * - lookup or snapshot access while BIST runs
-     - The access waits until BIST is done.
+     - A lookup access or a ``SNAP_WORD0`` read waits until BIST is done.
+       Other registers are served.
    * - access while the core is in reset
      - See `Resets`_.
    * - BIST start while BIST runs
@@ -539,7 +556,9 @@ bits of odd index its inverse. ``BIST_STATUS`` bit 1 and ``bist_done`` rise
 when every instance is done, at most 6,000 cycles after the start, and
 ``bist_fail`` is high when any instance failed. Each result register keeps
 the first failing port and address in march order. BIST leaves the lookups
-and the snapshot log with undefined contents.
+and the snapshot log with undefined contents. BIST keeps ``SNAP_STATUS``,
+the counters and the prescale counters. Software must not set RUN until
+BIST is done and the lookups are reloaded.
 
 .. list-table:: March C- elements, N = 256 words
    :header-rows: 1
@@ -627,7 +646,7 @@ Pins of bbv_top
      - in
      - south
      - static
-     - test mode: ``reg_clk`` registers run on ``clk`` and reset synchronizers are bypassed
+     - test mode: ``reg_clk`` registers run on ``clk`` and the pins reset each domain's flops directly
    * - ``scan_en``
      - in
      - south

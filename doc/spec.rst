@@ -297,10 +297,25 @@ release after two edges, bypassed in test mode). The sectors get the
 synchronized core reset. The crossings are the request and acknowledge of
 the register port through two-flop synchronizers, with address, write data
 and read data held stable and qualified by them, the two reset
-synchronizers, and the core's reset state seen by the register port through
-a synchronizer that the core reset clears asynchronously, so that even a
-two-cycle reset pulse is seen. A register-port reset clears the port's
-request register, and the core sees it as the request falling.
+synchronizers, and the core's reset state. The port catches the core reset
+in a reset synchronizer of its own clock, which the core reset clears
+asynchronously and which is not bypassed in test mode, so that even a pulse
+shorter than a clock cycle is seen. Its output reaches the port's logic
+only through a second two-flop synchronizer (``core_running``), so the core
+reset changes nothing in the port between two port edges. A register-port
+reset clears the port's request register, and the core sees it as the
+request falling.
+
+The port sees a core reset two port cycles late, and in that time it can
+forward a request to a core that is already out of reset. The core side
+therefore takes no request after its reset until it has seen
+``core_running`` low and then high through its own synchronizer, by which
+time the port has ended whatever it forwarded before it saw the reset. The
+port forwards only when ``core_running`` was high at two edges in a row, so
+two core resets close together cannot show the core a low and a high that
+both belong to the first. This needs the core clock to be at least twice as
+fast as the port clock, since ``core_running`` stays low for at least two
+port cycles after every core reset.
 
 Clock trees are built at each level with leaves of at most eight sinks and
 repeaters every 100 um, since the kit's fanout limit of 8 binds clock nets
@@ -577,23 +592,9 @@ snapshot record takes seven bits.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 4687e38. The last changes before
-the freeze came from the first routed runs: the sector lost its unused
-``test_mode`` input, and the snapshot logger fetches a chosen pair's
-clusters one cycle after choosing it and keeps each pair block's pending
-flag in a register (``runs/2026-12-21-top-clock-tree.rst``). From now on an
-RTL change needs a reason from a report, a review or a failing test, and it
+The sector's RTL is frozen as it stands at commit 4687e38 and the top's at
+40f1ffa, where the register port and the counters were mended and the top
+was laid out again from its RTL. An RTL change needs a reason from a
+report, a review or a failing test. Unless the level is laid out again, it
 is made as a patch in ``eco/`` with its own sign-off configuration, so that
 the frozen RTL and scripts still rebuild their database.
-
-Two findings were removed from the RTL before both levels were built
-again. The mutant run (``runs/2026-12-21-mutants.rst``) showed that
-``port_running`` in ``top_reg_port`` changes nothing at the ports, because
-``request_sync`` is already low whenever it could differ: a register-port
-reset clears the port's request register, and the core sees the request
-fall. The flop, its synchronizer ``u_port_reset_at_core`` in the top and
-the port that carried it are gone. Coverage showed that the ``sum >= 6`` arm
-of ``row_mod3`` in ``sector_edge_xchg`` is never taken, because edge rows
-only run from 0 to 11, so the sum of the row's two bit pairs is at most 5.
-The arm is gone. Every bench run, coverage and the mutant runs passed again
-on the changed RTL at both levels.

@@ -105,6 +105,11 @@ from = ["u_reg_port.port_request", "u_reg_port.core_ack"]
 reason = "request and acknowledge of the four-phase handshake, each through a two-flop synchronizer in the other domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.core_running"]
+reason = "the port's view of the core reset, back into the core through a two-flop synchronizer, so that the core takes no request until the port has seen its reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.hold_write", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
 reason = "held from the request until the core has seen it through the request synchronizer and copied them"
@@ -117,7 +122,7 @@ reason = "held while the acknowledge is high, and taken by the port side only on
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-reason = "each reset asserts asynchronously and is released through a reset synchronizer in each domain that it resets"
+reason = "each reset asserts asynchronously and is released through a reset synchronizer of its own domain; rst_n also clears the port's copy of the core reset, a reset synchronizer whose output reaches the port only through a second synchronizer"
 
 # The supply feed points are written from the routed grid
 [[rebuilt]]
