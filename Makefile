@@ -26,6 +26,37 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --out build/cases
 	diff -r -x layout tests/cases build/cases
 
+# The register port alone, where the bench may watch the inputs of the port's
+# state machine. The run's exit status goes into its log, so that the verdict
+# reads a crash or a time-out from the log alone.
+VERILATOR ?= verilator
+UNIT_BUILD ?= build/unit
+UNIT_TIMEOUT ?= 120
+REG_PORT_FILES = rtl/sync_2ff.sv rtl/reset_sync.sv rtl/top_reg_port.sv tb/unit/reg_port_tb.sv
+REG_PORT_FLAGS ?=
+REG_PORT_LOG ?= $(UNIT_BUILD)/reg_port.log
+
+.PHONY: reg-port-check reg-port-verdict
+
+reg-port-check:
+	rm -rf $(UNIT_BUILD)/reg_port $(REG_PORT_LOG)
+	mkdir -p $(UNIT_BUILD)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module reg_port_tb \
+	  --Mdir $(UNIT_BUILD)/reg_port -o reg_port_tb $(REG_PORT_FLAGS) $(REG_PORT_FILES) \
+	  > $(UNIT_BUILD)/reg_port.build.log 2>&1 || { grep -A3 '%Error' $(UNIT_BUILD)/reg_port.build.log | head -40; \
+	  echo "reg-port-check: FAIL, the build failed, see $(UNIT_BUILD)/reg_port.build.log"; exit 1; }
+	timeout $(UNIT_TIMEOUT) $(UNIT_BUILD)/reg_port/reg_port_tb > $(REG_PORT_LOG).run 2>&1; \
+	  echo "exit status $$?" >> $(REG_PORT_LOG).run; mv $(REG_PORT_LOG).run $(REG_PORT_LOG)
+	$(MAKE) --no-print-directory reg-port-verdict REG_PORT_LOG=$(REG_PORT_LOG)
+
+reg-port-verdict:
+	@test -s $(REG_PORT_LOG) || { echo "reg-port-check: FAIL, no log $(REG_PORT_LOG)"; exit 1; }
+	@grep -E 'ERROR|^BENCH|^exit status|acknowledge pending' $(REG_PORT_LOG) | head -24
+	@grep -qx 'exit status 0' $(REG_PORT_LOG) && grep -qx 'BENCH PASS' $(REG_PORT_LOG) && \
+	  ! grep -qE 'ERROR|BENCH FAIL|%Error|Assertion failed' $(REG_PORT_LOG) || \
+	  { echo "reg-port-check: FAIL, see $(REG_PORT_LOG)"; exit 1; }
+	@echo "reg-port-check: PASS"
+
 lock:
 	$(SIGNOFF) lock
 
@@ -49,7 +80,7 @@ early-bbv_top: $(FLOW_BUILD)/bbv_top/1_synth.odb
 # Everything that runs on each landing: the quick checks first, then the two
 # levels' function checks beside the layout checks. The sector is placed,
 # not routed, and the top is synthesized on the placed sector's views.
-ci: lock model cases-check
+ci: lock model cases-check reg-port-check
 	$(MAKE) -j 3 ci-function-bbv_sector ci-function-bbv_top ci-layout
 
 ci-function-%:

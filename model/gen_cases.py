@@ -317,12 +317,13 @@ class Case:
         words = [self.block.read(m.SNAP_WORD + w) for w in range(4)]
         self.emit(f"SNAP {index:02x} " + " ".join(f"{w:08x}" for w in words))
 
-    def load(self, group, entries):
+    def load(self, group, entries, table=None):
         """Load (sector, entry) pairs, only those that the case reads."""
         if self.allowed is not None:
             entries = [key for key in entries if key in self.allowed]
         entries = sorted(set(entries))
-        self.groups[group] = [(k, e, self.table[k][e]) for k, e in entries]
+        table = table or self.table
+        self.groups[group] = [(k, e, table[k][e]) for k, e in entries]
         for k, e, value in self.groups[group]:
             self.block.lookups[k][e] = value
         self.emit(f"LOAD {group}")
@@ -1297,6 +1298,14 @@ def case_core_reset(case):
         case.block.core_reset()
         case.read(m.PHI_WIN)
 
+    # a write of CTRL = 1 cut by a 15 ns core reset, 50.1 to 105.1 ns after its request rose;
+    # times are in ps and the task leaves RUN clear
+    for index in range(23):
+        case.emit(f"TASK ctrl_write_reset {50100 + 2500 * index:x} {15000:x}")
+        case.block.core_reset()
+    case.read(m.CTRL)
+    case.read(m.PORT_STATUS)
+
     # the function after all of it
     case.load_main("again")
     case.settings(**settings)
@@ -1392,6 +1401,74 @@ def clear_sweep(case, trials=16):
     return stream
 
 
+# A counter clear swept in steps of one cycle. The bench raises it this many register clock
+# cycles after an anchor and starts the first map up to COUNT_SWEEP_POSITIONS - 1 cycles after
+# that anchor. With 23 the first clear that wins lands near the sixth position, and the last
+# ones several cycles after the second map's veto_valid.
+COUNT_SWEEP_POSITIONS = 16
+COUNT_SWEEP_DELAY = 23
+
+
+def sweep_pair_map(rng):
+    """Seeds of 1,500 to 3,000 at (3, c) and (8, c + 24)."""
+    energy = noise_map(rng, 6)
+    column = rng.randrange(m.COLUMNS)
+    pair_cluster(energy, 3, column, rng.randrange(1500, 3001), rng)
+    pair_cluster(energy, 8, (column + 24) % m.COLUMNS, rng.randrange(1500, 3001), rng)
+    return energy
+
+
+def sweep_full_map(rng):
+    """Four seeds in every sector, in rows 3 to 8."""
+    return slot_map(rng, [[rng.randrange(3, 9) for _ in range(4)] for _ in range(m.SECTORS)])
+
+
+def sweep_lookups(case, group, rows):
+    """Entry e of rows gives theta e, scale 1.0 and the barrel region in every sector."""
+    table = [[e | 0x100 << 8 for e in range(256)] for _ in range(m.SECTORS)]
+    case.load(group, [(k, 16 * row + low) for k in range(m.SECTORS) for row in rows for low in range(1, 16)],
+              table)
+
+
+def count_sweep(case, maps, pairs):
+    """TASK count_sweep plays a stream of two maps once per position after a counter clear,
+    with a second clear that lands one cycle later each time relative to the second map, and
+    reads MAP_COUNT, VETO_COUNT0 and DROP_COUNT after it. Its values are those of the second
+    map counted alone. Class 0 must be vetoed in both maps, with pairs vetoed pairs in the
+    second."""
+    settings = case.block.settings()
+    scratch = copy.deepcopy(case.block)
+    results = []
+    for energy in maps:
+        scratch.write(m.COUNT_CLEAR, 1)
+        results.append(scratch.judge(energy, settings))
+    if any(result.vetoed != 1 for result in results):
+        raise CaseError("a map of a counter clear sweep does not veto class 0 alone")
+    if len(results[-1].records) + results[-1].dropped != pairs:
+        raise CaseError(f"the swept map has {len(results[-1].records) + results[-1].dropped} vetoed pairs")
+
+    case.block.write(m.COUNT_CLEAR, 1)
+    stream = Stream(case.rng)
+    for energy in maps:
+        stream.add(energy)
+    identity = case.streams
+    for _ in case.play(stream):
+        raise CaseError("a counter clear sweep holds no map")
+    case.emit(f"TASK count_sweep {identity:x} {COUNT_SWEEP_POSITIONS:x} {COUNT_SWEEP_DELAY:x} "
+              f"{scratch.map_count:x} {scratch.veto_count[0]:x} {scratch.drop_count:x}")
+    for _ in range(COUNT_SWEEP_POSITIONS - 1):
+        for energy in maps:
+            case.block.judge(energy, settings, case.lookups())
+
+    # the last position leaves the counters cleared, and the records carry map numbers that
+    # depend on where each clear landed
+    case.block.write(m.COUNT_CLEAR, 1)
+    case.ring_known = False
+    case.read_counters()
+    case.read(m.SNAP_STATUS)
+    case.note("counter clear sweep positions", COUNT_SWEEP_POSITIONS)
+
+
 def case_ordering(case):
     rng = case.rng
     case.load_main()
@@ -1449,6 +1526,15 @@ def case_ordering(case):
     case.emit("SWAIT")
     case.read_counters()
     case.read(m.SNAP_STATUS)
+
+    # a counter clear swept across the cycles in which one vetoed pair is counted, and then
+    # all 6 N^2 pairs, which drop 33 records at N = 4
+    case.settings(theta_sum=192, theta_win=60, phi_win=4)
+    sweep_lookups(case, "pair_sweep", [3, 8])
+    count_sweep(case, [sweep_pair_map(rng) for _ in range(2)], 1)
+    case.open_windows(threshold=25)
+    sweep_lookups(case, "full_sweep", range(3, 9))
+    count_sweep(case, [sweep_full_map(rng) for _ in range(2)], 6 * case.n * case.n)
 
 
 def case_link_errors(case):

@@ -97,6 +97,7 @@ module bbv_tb;
   `include "bbv_tb_case.svh"
   `include "bbv_tb_port.svh"
   `include "bbv_tb_stream.svh"
+  `include "bbv_tb_counts.svh"
   `include "bbv_tb_tasks.svh"
 
   bit          finished = 0;

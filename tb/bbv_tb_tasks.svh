@@ -146,13 +146,24 @@ task automatic task_core_hold(logic [11:0] address, logic [31:0] value);
   unlock_port();
 endtask
 
+// The port sees a core reset up to two port cycles late
+localparam real RESET_SEEN_NS = 2.0 * REG_PERIOD_NS;
+
+realtime     ack_rise_time = 0.0;
+
+always @(posedge reg_ack) ack_rise_time = $realtime;
+
 // A two-cycle core reset while an access is in flight
 task automatic task_core_pulse(bit write, logic [11:0] address, logic [31:0] value, int delay, bit strict);
   logic [31:0] data;
   logic [31:0] status;
   logic [31:0] status_first;
+  logic [31:0] after;
   bit          ok = 0;
   bit          pulsed = 0;
+  bit          performed_after = 0;
+  bit          performed_before = 0;
+  realtime     ack_delay = 0.0;
   string       outcome;
   if (strict && access_cycles_min < 1000000 && access_cycles_min / 2 > delay) delay = access_cycles_min / 2;
   lock_port();
@@ -171,26 +182,127 @@ task automatic task_core_pulse(bit write, logic [11:0] address, logic [31:0] val
   end
   await_ack(ACCESS_LIMIT, data, ok);
   if (!ok) fail("an access cut by a core reset was never acknowledged");
+  ack_delay = ack_rise_time - core_reset_time;
   finish_access(write, address, value);
   access(0, PORT_STATUS, 0, status);
   status_first = status;
   if (strict && !status[1]) fail($sformatf("PORT_STATUS reads %08x after a core reset cut an access", status));
   if (status[1] && data !== 0) fail($sformatf("an ended access returned %08x", data));
-  // Once the pulse has come, a read acknowledged as performed was performed after the reset
-  if (pulsed && !status[1] && !write && data !== 0)
-    fail($sformatf("a read acknowledged after a core reset returned %08x, not the reset value", data));
   if (!pulsed && !write && data !== value)
     fail($sformatf("a read returned %08x, expected %08x", data, value));
-  if (!pulsed) outcome = "access done first";
-  else if (status[1]) outcome = "access ended";
-  else outcome = "access performed";
-  $display("%0d ns core reset pulse %0d cycles into a %s: %s", $time, delay, write ? "write" : "read", outcome);
   access(0, PORT_STATUS, 0, status);
   if (status[1]) fail("PORT_STATUS bit 1 is not cleared by reading it");
+  if (pulsed && !status_first[1] && write) access(0, address, 0, after);
+  else after = data;
   unlock_port();
-  // A write acknowledged as performed must have survived the reset; only an ended one may be lost
+
+  // Acknowledged as performed after a pulse: performed after the reset, or before it when reg_ack
+  // rose less than two port cycles after the reset began
+  if (pulsed && !status_first[1]) begin
+    performed_after = write ? after === value : data === 0;
+    performed_before = (write ? after === 0 : data === value) && ack_delay < RESET_SEEN_NS;
+    if (!performed_after && !performed_before && write)
+      fail($sformatf("a write acknowledged as performed %0.1f ns after a core reset began left the register at %08x",
+                     ack_delay, after));
+    if (!performed_after && !performed_before && !write)
+      fail($sformatf("a read acknowledged as performed %0.1f ns after a core reset began returned %08x",
+                     ack_delay, data));
+  end
+
+  if (!pulsed) outcome = "access done first";
+  else if (status_first[1]) outcome = "access ended";
+  else if (performed_after) outcome = "access performed after the reset";
+  else if (performed_before) outcome = "access performed before the reset";
+  else outcome = "access performed, neither before nor after the reset";
+  if (pulsed) outcome = $sformatf("%s, reg_ack %0.1f ns after the reset began", outcome, ack_delay);
+  $display("%0d ns core reset pulse %0d cycles into a %s: %s", $time, delay, write ? "write" : "read", outcome);
+
+  // Only an ended write may be lost
   if (write && status_first[1]) check_either(address, 0, value);
-  else if (write) check_register(address, value, 32'hFFFFFFFF);
+  else if (write && !pulsed) check_register(address, value, 32'hFFFFFFFF);
+endtask
+
+// A write of CTRL = 1 with RUN clear, its reg_req raised just after a port clock edge and a core
+// reset from offset_ps after that for width_ps. An ended write may have been performed before the
+// reset, never after it, so RUN is then clear. The task leaves RUN clear.
+task automatic task_ctrl_write_reset(int offset_ps, int width_ps);
+  logic [31:0] data;
+  logic [31:0] status;
+  logic [31:0] status_first;
+  logic [31:0] ctrl;
+  logic [31:0] run;
+  bit          ok = 0;
+  bit          early_ack = 0;
+  realtime     reset_start;
+  realtime     reset_end;
+  realtime     ack_delay;
+  string       outcome;
+  string       point;
+  point = $sformatf("core reset %0.1f ns after a CTRL write's reg_req", offset_ps / 1000.0);
+  lock_port();
+  access(0, CTRL, 0, ctrl);
+  if (ctrl !== 0) fail($sformatf("%s: CTRL reads %08x before the write", point, ctrl));
+
+  @(posedge host_clk);
+  #1.0;
+  reg_addr = CTRL;
+  reg_write = 1'b1;
+  reg_wdata = 32'h1;
+  reg_req = 1'b1;
+  req_seen_cycle = cycle;
+  #(offset_ps / 1000.0);
+  early_ack = reg_ack;
+  rst_n = 1'b0;
+  run_possible = 0;
+  reset_start = $realtime;
+  #(width_ps / 1000.0);
+  rst_n = 1'b1;
+  reset_end = $realtime;
+  run_possible = 1;
+
+  await_ack(ACCESS_LIMIT, data, ok);
+  if (!ok) fail($sformatf("%s: never acknowledged", point));
+  ack_delay = ack_rise_time - reset_start;
+  finish_access(1, CTRL, 1);
+  access(0, PORT_STATUS, 0, status);
+  status_first = status;
+  access(0, PORT_STATUS, 0, status);
+  access(0, CTRL, 0, ctrl);
+  access(0, STATUS, 0, run);
+  unlock_port();
+
+  if (status_first[31:2] !== 0 || status[31:2] !== 0)
+    fail($sformatf("%s: PORT_STATUS reads %08x and then %08x", point, status_first, status));
+  if (status[1] !== 1'b0) fail($sformatf("%s: PORT_STATUS bit 1 is not cleared by reading it", point));
+  if (ctrl !== 0 && ctrl !== 1) fail($sformatf("%s: CTRL reads %08x", point, ctrl));
+  if (run[0] !== ctrl[0]) fail($sformatf("%s: STATUS reads %08x with CTRL %08x", point, run, ctrl));
+  if (early_ack) begin
+    outcome = "done first";
+    if (ctrl !== 0) fail($sformatf("%s: a write acknowledged before the reset survived it", point));
+    if (status_first[1] !== 1'b0) fail($sformatf("%s: PORT_STATUS reads %08x after a write acknowledged first",
+                                                 point, status_first));
+  end else if (status_first[1]) begin
+    outcome = "ended";
+    if (ctrl !== 0) fail($sformatf("%s: the write was ended, and CTRL reads %08x", point, ctrl));
+    if (data !== 0) fail($sformatf("%s: the ended write returned %08x", point, data));
+    if (ack_rise_time < reset_end) fail($sformatf("%s: reg_ack rose with the core in reset", point));
+    if (status_first[0] !== 1'b0) fail($sformatf("%s: PORT_STATUS reads %08x after the ended write", point,
+                                                 status_first));
+  end else if (ctrl === 1) begin
+    outcome = "performed after the reset";
+    if (ack_rise_time < reset_end) fail($sformatf("%s: reg_ack rose with the core in reset", point));
+    if (status_first[0] !== 1'b0) fail($sformatf("%s: PORT_STATUS reads %08x after the performed write", point,
+                                                 status_first));
+  end else begin
+    outcome = "performed before the reset";
+    if (ack_delay >= RESET_SEEN_NS)
+      fail($sformatf("%s: acknowledged as performed %0.1f ns after the reset began, and CTRL reads %08x",
+                     point, ack_delay, ctrl));
+  end
+  $display("%0d ns %s: %s, reg_ack %0.1f ns after the reset began, PORT_STATUS %08x, CTRL %08x", $time, point,
+           outcome, ack_delay, status_first, ctrl);
+
+  if (ctrl !== 0) write_register(CTRL, 0);
 endtask
 
 // A register-port reset during an access, then an access in the first cycle after it
@@ -297,9 +409,12 @@ task automatic run_task(string name, logic [63:0] value [12], int count);
     "core_hold": task_core_hold(value[0][11:0], value[1][31:0]);
     "core_pulse_write": task_core_pulse(1, value[0][11:0], value[1][31:0], int'(value[2]), value[3][0]);
     "core_pulse_read": task_core_pulse(0, value[0][11:0], value[1][31:0], int'(value[2]), value[3][0]);
+    "ctrl_write_reset": task_ctrl_write_reset(int'(value[0]), int'(value[1]));
     "port_reset_read": task_port_reset(0, value[0][11:0], 0, value[1][11:0], value[2][31:0], 1, int'(value[3]));
     "port_reset_write": task_port_reset(1, value[0][11:0], value[1][31:0], value[2][11:0], value[3][31:0], 0,
                                         int'(value[4]));
+    "count_sweep": task_count_sweep(int'(value[0]), int'(value[1]), int'(value[2]), value[3][15:0],
+                                    value[4][15:0], value[5][15:0]);
     default: fail($sformatf("unknown task %s", name));
   endcase
 endtask
