@@ -16,6 +16,12 @@ no error), which is not part of the repository.
 Rows 19 to 28 come from a third review, of the top floorplan that is 1.5
 times as tall as wide, given only the requirements and the specification.
 
+Rows 29 to 31 are faults found in the top's RTL after it had been laid out,
+and rows 32 and 33 come from a fourth review, of the mends of rows 29 to 31,
+which worked the register port's resets through by hand and in simulations
+of its own (more than 13,000 directed runs and 290 random seeds, some with
+metastability modelled at the synchronizers).
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 20
@@ -293,3 +299,60 @@ times as tall as wide, given only the requirements and the specification.
        reaches no strap. Segment wires are timed in shift, where the period
        is 40 ns.
      - top sign-off, grid and IR; ``scan-sim`` on the routed top
+   * - 29
+     - A core reset that begins 50 to 108 ns after ``reg_req`` rises ends
+       before the port sees it. The port forwards the request on a stale
+       ``core_running``, the core, already out of reset, performs it, and
+       the port then ends it as lost. A write of ``CTRL`` = 1 leaves RUN
+       set after a reset that the host was told ended it.
+     - high
+     - Out of reset the core takes no request until it has seen the port's
+       ``core_running`` low and then high. The port forwards only when
+       ``core_running`` was high at two edges in a row (40f1ffa).
+     - ``core_reset``, 23 reset starts 2.5 ns apart
+   * - 30
+     - The core reset cleared the port's acknowledge synchronizer
+       asynchronously. With an acknowledge pending, ``ack_sync`` fell
+       between port edges into the state, ``reg_ack``, the request and the
+       read data enables, which could capture different values: a port
+       that hangs in its acknowledge state, or a read word made of two
+       reads.
+     - high
+     - The acknowledge synchronizer is cleared by the port reset alone, and
+       the core reset reaches the port's logic only through
+       ``u_core_state_sync``. An acknowledge already crossing can now be
+       taken as performed, which the interface states (40f1ffa).
+     - ``make reg-port-check``; ``core_reset``
+   * - 31
+     - ``MAP_COUNT`` counted a map in its issue cycle, ``VETO_COUNTc`` one
+       cycle later and ``DROP_COUNT`` three cycles later, so a
+       ``COUNT_CLEAR`` in between split one map's counts.
+     - medium
+     - The map and veto counts wait for the drop count, all three counters
+       take the map in one cycle, and a clear from the issue cycle on
+       cancels the waiting counts (40f1ffa).
+     - ``ordering``, clear swept over the counting cycles, one pair and
+       96 pairs
+   * - 32
+     - With ``test_mode`` high the port runs on ``clk``. A register-port
+       reset shorter than one ``clk`` cycle, while the core is finishing
+       an access, lets the core acknowledge that abandoned access after
+       the port has forwarded the next one, which then takes the old
+       acknowledge. Functional mode never failed, since there the port
+       reset lasts at least a port cycle. The same happens before 40f1ffa.
+     - low
+     - No change in this build, since test mode is for scan. The interface
+       requires ``reg_rst_n`` low for at least one ``clk`` cycle in test
+       mode. Counting the request's age only while ``core_running`` is
+       high would remove it.
+     - not covered by the bench
+   * - 33
+     - A core reset that falls within a synchronizer's resolution time of
+       a port edge can let the port take a crossing acknowledge up to two
+       port cycles after the reset began, so "less than two port cycles"
+       can be reached.
+     - low
+     - The interface says at most two port cycles, plus the resolution
+       time for a reset that falls close to an edge. The bench's bound is
+       at most two port cycles.
+     - ``core_reset``

@@ -314,15 +314,17 @@ domain, and a register-port reset reaches the core as the request falling.
   may have been performed before the reset, never after it. The port sees a
   core reset up to two port cycles late, so an access that the core had
   performed before the reset began may instead be acknowledged as
-  performed, with its read data, when ``reg_ack`` rises less than two port
-  cycles after the reset began.
+  performed, with its read data, when ``reg_ack`` rises at most two port
+  cycles after the reset began. A reset that falls within a synchronizer's
+  resolution time of a ``reg_clk`` edge can add that time.
 - While the core is in reset, as the port sees it, the port accepts no access
   to the core: ``reg_req`` waits without ``reg_ack`` until the core is out of
   reset, and the access is then performed. ``PORT_STATUS`` is always served.
 - A register-port reset alone lowers ``reg_ack`` and abandons the access in
   flight, which may or may not be performed and is never acknowledged. The
   host must lower ``reg_req`` while ``reg_rst_n`` is low. The core keeps
-  running. An access raised in the first cycle after the reset
+  running. With ``test_mode`` high, where the port runs on ``clk``,
+  ``reg_rst_n`` must stay low for at least one ``clk`` cycle. An access raised in the first cycle after the reset
   ends is performed once and acknowledged.
 
 Register map

@@ -313,9 +313,11 @@ therefore takes no request after its reset until it has seen
 time the port has ended whatever it forwarded before it saw the reset. The
 port forwards only when ``core_running`` was high at two edges in a row, so
 two core resets close together cannot show the core a low and a high that
-both belong to the first. This needs the core clock to be at least twice as
-fast as the port clock, since ``core_running`` stays low for at least two
-port cycles after every core reset.
+both belong to the first. ``core_running`` stays low for at least two port
+cycles after every core reset, which the core sees with its clock at least
+twice as fast as the port clock, as in functional operation, and in test
+mode, where both run on ``clk`` and the core's view lags the port's by a
+fixed number of edges.
 
 Clock trees are built at each level with leaves of at most eight sinks and
 repeaters every 100 um, since the kit's fanout limit of 8 binds clock nets

@@ -197,10 +197,10 @@ task automatic task_core_pulse(bit write, logic [11:0] address, logic [31:0] val
   unlock_port();
 
   // Acknowledged as performed after a pulse: performed after the reset, or before it when reg_ack
-  // rose less than two port cycles after the reset began
+  // rose at most two port cycles after the reset began
   if (pulsed && !status_first[1]) begin
     performed_after = write ? after === value : data === 0;
-    performed_before = (write ? after === 0 : data === value) && ack_delay < RESET_SEEN_NS;
+    performed_before = (write ? after === 0 : data === value) && ack_delay <= RESET_SEEN_NS;
     if (!performed_after && !performed_before && write)
       fail($sformatf("a write acknowledged as performed %0.1f ns after a core reset began left the register at %08x",
                      ack_delay, after));
@@ -295,7 +295,7 @@ task automatic task_ctrl_write_reset(int offset_ps, int width_ps);
                                                  status_first));
   end else begin
     outcome = "performed before the reset";
-    if (ack_delay >= RESET_SEEN_NS)
+    if (ack_delay > RESET_SEEN_NS)
       fail($sformatf("%s: acknowledged as performed %0.1f ns after the reset began, and CTRL reads %08x",
                      point, ack_delay, ctrl));
   end
