@@ -7,14 +7,13 @@ once and placed four times, the top's own logic and the two snapshot SRAMs.
 It has one supply, two clocks (``clk`` at 133.3 MHz and ``reg_clk`` at
 20 MHz), two resets and 345 signal pins on three edges. The function and
 the registers are in ``doc/interface.rst`` and the design in
-``doc/spec.rst``. Every measured figure names the run that made it. The
-figures marked "release build" come from the build of commit c7cfea5 from a
-clean checkout and its sign-off runs (``runs/2026-12-23-release-build.rst``),
-and those marked "release 1.1" from the clean build of a9180de, which made
-the hand-off views (``runs/2026-12-23-clean-build.rst``). That top is not
-signed off: it misses setup by 0.049 ns on one output, the slew limit by
-17 ps on one pin, and hold by 0.015 ns on one endpoint in flat timing (see
-`Open items`_), so the views describe a block that is not yet final.
+``doc/spec.rst``. Every measured figure names the run that made it. Those
+marked "release 1.2" come from the build of 40f1ffa and its sign-off runs,
+which made the hand-off views (``runs/2026-12-24-top-rebuild.rst``). That
+top meets every check of its sign-off but the area goal, and in flat timing
+one sector's clock lies 0.747 ns behind the top's, beyond the 0.5 ns
+allowed (see `Open items`_), so the views describe a block that is not yet
+final.
 
 
 Outline and pins
@@ -134,25 +133,20 @@ into 2% inside a sector and 1% in the top.
 
    * - part
      - share
-     - release build
-     - release 1.1
+     - release 1.2
    * - sector, from its TopMetal1 pins
      - 2%
-     - 0.16% (1.95 mV, ``VSS``), sector sign-off
-     - 0.16% (1.9 mV), sector sign-off
+     - 0.16% (1.95 mV), sector sign-off
    * - top, from the feed points
      - 1%
-     - 0.28% (3.32 mV, ``VDD``; ``VSS`` 0.27%), top sign-off
-     - 0.31% (3.66 mV, ``VSS``; ``VDD`` 0.27%), top sign-off
+     - 0.31% (3.66 mV, ``VDD``; ``VSS`` 0.28%), top sign-off
    * - block, the two added
      - 3%
-     - 0.440%, ``make check-ir-split``
      - 0.468%, ``make check-ir-split``
 
-Sign-off gives 19.0 mW for a sector on the bench workload (sector sign-off,
-508ce88 and 6ec81a8) and 124.4 mW for the top (top sign-off, 6ec81a8,
-``runs/signoff.csv``). The top's analysis reads the sectors through their
-Liberty views, and the records do not say whether it counts their power.
+Sign-off gives 19.0 mW for a sector on the bench workload and 120.9 mW for
+the top (release 1.2, ``runs/signoff.csv``). The top's figure counts each
+sector with the 19.0 mW of its own run.
 
 
 Clocks
@@ -172,17 +166,20 @@ arrival leads the top registers' mean by the mean arrival at the sector's
 own registers, which the sector's views carry (``bbv_sector.clock``,
 1.264 ns at the slow corner). After routing, the first ECO round adds
 buffers at each pin until it is within half a buffer of that target
-(``runs/2026-12-23-sector-clock-and-last-eco.rst``). In flat timing of
-release 1.1 the sectors' registers see ``clk`` 0.001 ns late to 0.070 ns
-early against the top's at the slow corner, and 0.028 to 0.109 ns early at
-the fast one, where 0.5 ns is allowed. On the release build they were 0.42
-to 0.60 ns early. In shift the
+(``runs/2026-12-23-sector-clock-and-last-eco.rst``). It cannot make a pin
+earlier. In flat timing of release 1.2 the sectors' registers see ``clk``
+0.078 to 0.747 ns late against the top's at the slow corner, and 0.111 to
+0.451 ns late at the fast one, where 0.5 ns is allowed, so ``u_sector2``
+is beyond it at the slow corner. In shift the
 register port's flops, reached through the mux, are brought to the core
 registers' mean at the slow corner
 (``runs/2026-12-22-top-wire-model-and-test-clock.rst``).
 
-The figures below are those of release 1.1 (hand-off views and top
-sign-off). The timing model writes no tree arc for ``reg_clk``, whose
+The figures below are those of release 1.2 (hand-off views and top
+sign-off). In the slow view the longest path is shorter than the shortest
+one and than the registers' mean latency, which the timer wrote as it is
+and whose cause has not been traced, so the arcs are best checked against
+the netlist and SPEF before they are used. The timing model writes no tree arc for ``reg_clk``, whose
 registers lie behind the test clock mux.
 
 .. list-table:: Clock tree as seen from the pins
@@ -192,16 +189,16 @@ registers lie behind the test clock mux.
      - ``clk``
      - ``reg_clk``
    * - insertion delay, slow Liberty view (``max_clock_tree_path``)
-     - 3.546 ns
+     - 2.136 ns
      - not in the view
    * - insertion delay, fast Liberty view (``max_clock_tree_path``)
-     - 1.890 ns
+     - 1.178 ns
      - not in the view
    * - shortest path in the tree, slow and fast views (``min_clock_tree_path``)
-     - 2.798 and 1.460 ns
+     - 2.501 and 1.194 ns
      - not in the view
    * - skew at the registers, slow corner, top sign-off
-     - 0.805 ns, with a mean latency of 3.22 ns
+     - 0.243 ns, with a mean latency of 2.78 ns
      - not reported apart
 
 Port budgets
@@ -433,30 +430,26 @@ release it signs off with.
 Open items
 ----------
 
-- Sign-off. The top of release 1.1 meets hold in every mode at both
-  corners and is clean in DRC, LVS, routing and antennas. It misses setup
-  by 0.049 ns at ``scan_out[8]``, from ``u_sector2/scan_out[0]``, in func
-  and mbist, and the slew limit on ``_45166_/B1`` by 17 ps. The flow's ECO
-  rounds read the constraints before the extraction, so they timed the
-  output against another register than sign-off does, and the last ECO stage
-  checks slew before its setup rounds, not after them
-  (``runs/2026-12-23-clean-build.rst``). The release build met both but
-  missed the slew limit on ``u_snap1`` ``A_BIST_EN``, which release 1.1 meets.
+- Sign-off. The top of release 1.2 passes every check of its sign-off but
+  the area goal: setup and hold in every mode at both corners, slew,
+  capacitance and fanout, DRC, LVS, routing and antennas.
 - Area. The die, 5.054 mm2, is larger than the area goal of 4.5 mm2. At
   the goal the east strip would be 193 um wide for about 816 wires and the
   band's rows 77% full, and global routing overflowed
   (``runs/2026-12-22-top-outline.rst``).
 - Antennas. The kit's antenna deck with diode credit removed, which the
   sign-off command does not run, is run by ``make antenna-strict``. On
-  release 1.1 no net is above 220. Between 200 and 220 it lists the top's
-  ``net19325`` (200.51 on Metal3) and ``u_snapshot.sram_wdata0[62]``
-  (203.55 on Metal3) and, in each sector, ``net3559`` (218.88), ``net3562``
-  (216.06) and ``net3611`` (205.36).
-- Flat timing. Release 1.1 misses hold by 0.015 ns at the fast corner in
-  every mode, from ``scan_in[13]`` to ``u_snapshot.u_snap1.rdata[0]``.
-  Flat timing counts the input budget from the register nearest the mean
-  of every register, now a sector register, while the top's sign-off counts
-  from its own registers and meets this path. Setup and the sectors' clock
-  offsets pass.
+  release 1.2 no net is above 220. Between 200 and 220 it lists, in each
+  sector, ``net3559`` (218.88), ``net3562`` (216.06) and ``net3611``
+  (205.36), and no net of the top.
+- Flat timing. Release 1.2 meets setup (+0.052 ns) and hold (+0.005 ns at
+  the fast corner) in every mode, but ``u_sector2``'s registers see
+  ``clk`` 0.747 ns after the top's at the slow corner, beyond the 0.5 ns
+  that the sector's port budgets allow for. The clock tree stage found only
+  one tap early enough for the four sector pins
+  (``runs/2026-12-24-top-rebuild.rst``).
+- Register-port reset in test mode. With ``test_mode`` high, ``reg_rst_n``
+  must stay low for at least one ``clk`` cycle (``doc/interface.rst``,
+  Resets, and design review row 32).
 - Scan capture. Shift is the only test-mode timing, and the records hold no
   test patterns.

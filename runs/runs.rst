@@ -451,3 +451,25 @@ and hold at the fast corner with minimum RC. Area is the die.
      - 0 (sign-off DRC)
      - 1,835.52 x 2,753.52
      - ``2026-12-23-clean-build.rst``
+   * - release 1.2, top laid out again after the RTL mends
+     - c5ecfa2
+     - ``bbv_sector``
+     - sign-off, SIGNOFF PASS (also ``--release``)
+     - +0.041
+     - 0.00
+     - +0.052
+     - 0
+     - 0 (sign-off DRC)
+     - 1,495.68 x 476.28 (sector)
+     - ``2026-12-24-top-rebuild.rst``
+   * - release 1.2, top laid out again after the RTL mends
+     - 40f1ffa
+     - ``bbv_top``
+     - sign-off, SIGNOFF OPEN (area goal)
+     - +0.051 (func, mbist)
+     - 0.00
+     - +0.026
+     - 6
+     - 0 (sign-off DRC)
+     - 1,835.52 x 2,753.52
+     - ``2026-12-24-top-rebuild.rst``
