@@ -65,6 +65,100 @@ write_timing_model -library_name ${design}_$::env(ABSTRACT_CORNER) $liberty
 set file [open $liberty]
 set text [read $file]
 close $file
+
+# Clock tree paths
+# The views state the earliest and the latest arrival of each clock edge at
+# any register of the level, the registers inside its blocks included, as
+# min_ and max_clock_tree_path of its clk pin. write_timing_model chooses the
+# latest register by its latency with a block's own tree, read from the
+# block's clock tree paths, but then writes the arrival at the block's clock
+# pin alone: on the routed top, a sector's pin at 2.136 ns stood as the
+# latest register, below the earliest core register at 2.501 ns. The figures
+# are measured here instead: a register's arrival, early for the minimum and
+# late for the maximum, plus a block's own clock tree path of the same kind,
+# read from its view of this corner. Where a level has no such block, they
+# equal the timer's.
+set ::clock_tree_path_values {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([0-9.]+)"\);}
+set ::clock_tree_path_groups {(timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")([0-9.]+)("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")([0-9.]+)("\);)}
+proc view_clock_tree_paths { master corner } {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if { [file tail $lib] != "${master}_$corner.lib" } {
+      continue
+    }
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set paths [dict create]
+    foreach side {min max} {
+      set found [regexp -all -inline [string map [list SIDE $side] $::clock_tree_path_values] $text]
+      if { [llength $found] != 3 } {
+        error "$lib: expected one ${side}_clock_tree_path with a rise and a fall value"
+      }
+      dict set paths $side rise [lindex $found 1]
+      dict set paths $side fall [lindex $found 2]
+    }
+    return $paths
+  }
+  return {}
+}
+
+if { $routed } {
+  set corner $::env(ABSTRACT_CORNER)
+  set tree [dict create]
+  set block_paths [dict create]
+  # write_timing_model reads the delays without the constraints' derating,
+  # and so do these figures
+  unset_timing_derate
+  sta::worst_slack_cmd max
+  foreach pin [sta::all_registers -clock_pins] {
+    set master [[[$pin instance] cell] name]
+    if { ![dict exists $block_paths $master] } {
+      dict set block_paths $master [view_clock_tree_paths $master $corner]
+    }
+    set internal [dict get $block_paths $master]
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {min max} {
+      foreach edge {rise fall} {
+        dict for {key time} [::clock_arrival::edges $vertex $edge $side] {
+          lassign $key clock -> source_edge
+          if { $clock != "clk" || $source_edge != $edge } {
+            continue
+          }
+          set time [expr { $time * 1e9 }]
+          if { [dict size $internal] > 0 } {
+            set time [expr { $time + [dict get $internal $side $edge] }]
+          }
+          if { ![dict exists $tree $side $edge] || [tcl::mathfunc::$side $time [dict get $tree $side $edge]] == $time } {
+            dict set tree $side $edge $time
+          }
+        }
+      }
+    }
+  }
+  foreach side {min max} {
+    foreach edge {rise fall} {
+      if { ![dict exists $tree $side $edge] } {
+        error "no register of $design is reached by a $edge edge of clk"
+      }
+    }
+  }
+  foreach edge {rise fall} {
+    if { [dict get $tree min $edge] > [dict get $tree max $edge] } {
+      error "clk $edge: earliest register arrival above the latest"
+    }
+  }
+  foreach side {min max} {
+    set pattern [string map [list SIDE $side] $::clock_tree_path_groups]
+    if { [llength [regexp -all -inline $pattern $text]] != 6 } {
+      error "$liberty: expected one ${side}_clock_tree_path with a rise and a fall value"
+    }
+    regexp $pattern $text -> head rise middle fall tail
+    puts [format "clk %s_clock_tree_path: written %.5f rise, %.5f fall; measured %.5f rise, %.5f fall" \
+      $side $rise $fall [dict get $tree $side rise] [dict get $tree $side fall]]
+    regsub $pattern $text [format {\1%.5f\3%.5f\5} [dict get $tree $side rise] [dict get $tree $side fall]] text
+  }
+}
+
 set file [open $liberty w]
 puts $file "/* $note */"
 puts -nonewline $file $text

@@ -220,34 +220,16 @@ foreach clock [all_clocks] {
 # less the mean arrival at the block's own registers, from its views. Both
 # are means of early and late arrival at the slow corner, as the budgets
 # count them, and so are the pin and tap arrivals below. The pin gets its own
-# buffer, fed from the tree net whose arrival, plus the buffer and the wire
-# from the tap, comes closest. The first choice takes 0.15 ns for the buffer
-# and 0.2 ns a millimetre of wire. Up to three more passes move a pin that is
-# 50 ps or more off its target, each with the pin's own measured figure a
-# millimetre.
-proc tap_distance_mm { driver x y } {
-  lassign [$driver getLocation] tap_x tap_y
-  return [expr { (abs($tap_x - $x) + abs($tap_y - $y)) / double([[ord::get_db_tech] getDbUnitsPerMicron]) / 1000.0 }]
-}
-
-proc pick_tap { taps x y target per_mm } {
-  set best ""
-  foreach tap $taps {
-    lassign $tap driver arrival
-    set error [expr { abs($arrival + 0.15 + $per_mm * [tap_distance_mm $driver $x $y] - $target) }]
-    if { $best == "" || $error < $best_error } {
-      set best $driver
-      set best_error $error
-    }
-  }
-  return $best
-}
-
-proc pin_arrival { iterm } {
-  return [clock_arrival_at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] slow]
-}
-
+# buffer beside it, fed from a net of the core clock's tree (block_clock.tcl).
+# Several pins may share a net, as long as it keeps to the kit's fanout of 8.
+# The first choice takes 0.15 ns for the buffer and 0.2 ns a millimetre of
+# wire, and up to three more passes move a pin that is 50 ps or more off its
+# target, each with the pin's own measured figure a millimetre. Placement
+# estimates read these long wires slower than the extraction does, and the
+# ECO's clock round aims each pin again on the routed wires, where it can add
+# delay to an early pin or move a late one to an earlier tap.
 if { [llength $block_clock_pins] > 0 } {
+  source [file dirname [info script]]/block_clock.tcl
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
@@ -258,31 +240,7 @@ if { [llength $block_clock_pins] > 0 } {
   set register_mean [expr { $total / [dict size $latencies] * 1e9 }]
   puts [format "Registers' mean clock arrival at the slow corner: %.3f ns" $register_mean]
 
-  # Taps are the buffers of the core clock's tree, found from its port
-  # through buffers only, so none lies behind the register port's clock mux
-  set taps {}
-  set nets [list $clock_net]
-  while { [llength $nets] > 0 } {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if { ![$iterm isInputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]] } {
-          continue
-        }
-        set output [[$inst findITerm X] getNet]
-        if { $output == "NULL" } {
-          continue
-        }
-        lappend next $output
-        if { [llength [$output getITerms]] <= 8 } {
-          lappend taps [list $inst [clock_arrival_at [$inst getName]/X slow]]
-        }
-      }
-    }
-    set nets $next
-  }
-
+  set taps [block_clock_taps $clock_net slow]
   set hookups {}
   foreach pin $block_clock_pins {
     set inst [$pin getInst]
@@ -290,8 +248,8 @@ if { [llength $block_clock_pins] > 0 } {
     set insertion [block_clock_mean $master]
     lassign [$pin getAvgXY] -> pin_x pin_y
     set target [expr { $register_mean - $insertion }]
-    set tap [pick_tap $taps $pin_x $pin_y $target 0.2]
-    set taps [lsearch -all -inline -not -index 0 $taps $tap]
+    set tap [pick_tap $taps $pin_x $pin_y $target 0.15 0.2]
+    set taps [take_tap_slot $taps $tap]
 
     set name clk_block_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${name}_buffer]
@@ -309,6 +267,8 @@ if { [llength $block_clock_pins] > 0 } {
   estimate_parasitics -placement
 
   for { set pass 0 } { $pass < 3 } { incr pass } {
+    # Tap arrivals move as pins join them
+    set taps [block_clock_taps $clock_net slow]
     set moved {}
     foreach hookup $hookups {
       lassign $hookup pin buffer tap target
@@ -320,12 +280,10 @@ if { [llength $block_clock_pins] > 0 } {
       }
       set per_mm [expr { max(0.0, [pin_arrival $pin] - $tap_arrival - 0.15) \
         / max(0.1, [tap_distance_mm $tap $pin_x $pin_y]) }]
-      set next [pick_tap [concat $taps [list [list $tap $tap_arrival]]] $pin_x $pin_y $target $per_mm]
+      set next [pick_tap [give_tap_slot $taps $tap] $pin_x $pin_y $target 0.15 $per_mm]
       if { $next != $tap } {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [[$next findITerm X] getNet]
-        set taps [lsearch -all -inline -not -index 0 $taps $next]
-        lappend taps [list $tap $tap_arrival]
+        move_to_tap $buffer $next
+        set taps [take_tap_slot [give_tap_slot $taps $tap] $next]
       }
       lappend moved [list $pin $buffer $next $target]
     }

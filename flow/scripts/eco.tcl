@@ -15,44 +15,53 @@ if { [info exists ::env(ECO_ROUNDS)] } {
   set extracted ""
   foreach round $::env(ECO_ROUNDS) {
     lassign [split $round :] corner mode repair
-    set name 12_eco_${corner}_${mode}_$repair
-    if { $extracted != $odb } {
-      set ::env(EXTRACT_ODB) $odb
-      set ::env(EXTRACT_SPEF) $nominal
-      exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) [file dirname [info script]]/extract.tcl \
-        >@ stdout 2>@ stderr
-      set extracted $odb
-    }
-    set spef $::env(WORK_HOME)/$name.spef
-    set scale [dict get {slow 1.12 fast 0.88 typ 1} $corner]
-    set input [open $nominal]
-    set output [open $spef w]
-    while { [gets $input line] >= 0 } {
-      if { [regexp {^\*C_UNIT 1 PF} $line] } {
-        set line "*C_UNIT $scale PF"
+    # A clock round repeats on its own result until one changes nothing, at
+    # most three times, since a moved clock pin is measured only on the next
+    # extraction
+    set passes [expr { $repair == "clock" ? 3 : 1 }]
+    for { set pass 1 } { $pass <= $passes } { incr pass } {
+      set name 12_eco_${corner}_${mode}_$repair[expr { $pass > 1 ? "_$pass" : "" }]
+      if { $extracted != $odb } {
+        set ::env(EXTRACT_ODB) $odb
+        set ::env(EXTRACT_SPEF) $nominal
+        exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) [file dirname [info script]]/extract.tcl \
+          >@ stdout 2>@ stderr
+        set extracted $odb
       }
-      puts $output $line
-    }
-    close $input
-    close $output
+      set spef $::env(WORK_HOME)/$name.spef
+      set scale [dict get {slow 1.12 fast 0.88 typ 1} $corner]
+      set input [open $nominal]
+      set output [open $spef w]
+      while { [gets $input line] >= 0 } {
+        if { [regexp {^\*C_UNIT 1 PF} $line] } {
+          set line "*C_UNIT $scale PF"
+        }
+        puts $output $line
+      }
+      close $input
+      close $output
 
-    set ::env(ECO_CORNER) $corner
-    set ::env(ECO_REPAIR) $repair
-    set ::env(ECO_SDC) $constraints/$::env(DESIGN_NAME).$mode.sdc
-    set ::env(ECO_SPEF) $spef
-    set ::env(ECO_INPUT) $odb
-    set ::env(ECO_OUTPUT) $::env(WORK_HOME)/$name.odb
-    exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) [file dirname [info script]]/eco_round.tcl \
-      >@ stdout 2>@ stderr
-    file delete $spef
-    # A round that changed nothing leaves the extraction valid for the next
-    set file [open $::env(ECO_OUTPUT).cells]
-    set cells [string trim [read $file]]
-    close $file
-    if { $cells > 0 } {
-      set odb $::env(ECO_OUTPUT)
+      set ::env(ECO_CORNER) $corner
+      set ::env(ECO_REPAIR) $repair
+      set ::env(ECO_SDC) $constraints/$::env(DESIGN_NAME).$mode.sdc
+      set ::env(ECO_SPEF) $spef
+      set ::env(ECO_INPUT) $odb
+      set ::env(ECO_OUTPUT) $::env(WORK_HOME)/$name.odb
+      exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) [file dirname [info script]]/eco_round.tcl \
+        >@ stdout 2>@ stderr
+      file delete $spef
+      # A round that changed nothing leaves the extraction valid for the next
+      set file [open $::env(ECO_OUTPUT).cells]
+      set cells [string trim [read $file]]
+      close $file
+      if { $cells > 0 } {
+        set odb $::env(ECO_OUTPUT)
+      }
+      puts "ECO round $round, pass $pass: $cells cells"
+      if { $cells == 0 } {
+        break
+      }
     }
-    puts "ECO round $round: $cells cells"
   }
   file copy -force $odb $::env(WORK_HOME)/12_eco.odb
   exit

@@ -101,6 +101,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 read_spef $::env(ECO_SPEF)
 set_propagated_clock [all_clocks]
 
+# The clock rounds of the ECO stage leave each block's clock pin near its
+# target. On this fresh extraction, a pin further off than the flat check
+# allows stops the stage.
+if { [info exists ::env(HARDENED_BLOCKS)] && [llength $::env(HARDENED_BLOCKS)] > 0 } {
+  source [file dirname [info script]]/block_clock.tcl
+  check_block_clock_pins $corner
+}
+
 set before [cell_states]
 set incremental_args [incremental_route_setup]
 remove_fillers

@@ -51,16 +51,29 @@ if { $::env(ECO_REPAIR) == "setup" } {
 
 # Clock pins of hardened blocks
 # The tree stage aims each block's clock pin on placement estimates, which
-# take every clock wire at the resistance of the lower metals. Routed, the
-# long wires to the pins came out faster, and the sectors' registers stood
-# 0.42 to 0.60 ns ahead of the top's at the slow corner. On the extraction, a
-# pin that is early by more than half a buffer's delay gets buffers between
-# its own clock buffer and the pin, one at a time. That buffer stands at the
-# pin, so only short nets change, and the long wire from the tree keeps its
-# extracted parasitics.
+# read the long wires to the pins slower than the extraction does, and the
+# registers' mean moves once the tree is routed. On the extraction, a pin
+# that is late by more than 0.2 ns moves to the tap that brings it closest to
+# its target without passing it (block_clock.tcl), with the wire's delay a
+# millimetre measured on its present feed; the tap's net and the pin buffer's
+# old net are routed again, and the next clock round measures the result. A
+# pin that is early by more than 50 ps gets buffers between its own clock
+# buffer and the pin, one at a time, while each takes it closer. That buffer
+# stands at the pin, so only short nets change, and the long wire from the
+# tree keeps its extracted parasitics. The flat check allows a block's
+# registers 0.5 ns from the core registers' mean, which is the pin's
+# distance from its target, so a pin that ends further off stops the round.
+set retapped_nets {}
 if { $::env(ECO_REPAIR) == "clock" } {
+  source [file dirname [info script]]/block_clock.tcl
+  set clock_net [[$block findBTerm clk] getNet]
   set register_mean [mean_clock_arrival clk]
+  set taps [block_clock_taps $clock_net $corner]
   set delay_buffers 0
+  while { [$block findInst eco_clock_delay_${delay_buffers}_buffer] != "NULL" } {
+    incr delay_buffers
+  }
+  set missed {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if { $master ni $::env(HARDENED_BLOCKS) } {
@@ -72,30 +85,78 @@ if { $::env(ECO_REPAIR) == "clock" } {
     set iterm [$inst findITerm clk]
     set start [clock_arrival_at $pin $corner]
     set arrival $start
-    set step 0.1
     set added 0
-    while { $target - $arrival > $step / 2 && $added < 10 } {
+    set retapped 0
+
+    # The pin's own buffer, behind any delay buffers, and the tap feeding it
+    set feed [[$iterm getNet] getFirstDriverInst]
+    while { [string match eco_clock_delay_* [$feed getName]] } {
+      set feed [[[$feed findITerm A] getNet] getFirstDriverInst]
+    }
+    if { ![string match clk_block_* [$feed getName]] } {
+      error "[$inst getName]/clk is not fed by a block clock buffer of the tree stage"
+    }
+    set tap [[[$feed findITerm A] getNet] getFirstDriverInst]
+
+    if { $arrival - $target > 0.2 } {
+      lassign [$feed getLocation] feed_x feed_y
+      set tap_arrival [clock_arrival_at [$tap getName]/X $corner]
+      set feed_arrival [clock_arrival_at [$feed getName]/A $corner]
+      set per_mm [expr { max(0.0, $feed_arrival - $tap_arrival) / max(0.1, [tap_distance_mm $tap $feed_x $feed_y]) }]
+      set after_feed [expr { $arrival - $feed_arrival }]
+      set next [pick_tap [give_tap_slot $taps $tap] $feed_x $feed_y [expr { $target - $after_feed }] 0.0 $per_mm]
+      if { $next != $tap } {
+        set old_net [[$feed findITerm A] getNet]
+        move_to_tap $feed $next
+        set taps [take_tap_slot [give_tap_slot $taps $tap] $next]
+        lappend retapped_nets $old_net [[$feed findITerm A] getNet]
+        set arrival [expr { [clock_arrival_at [$next getName]/X $corner] \
+          + $per_mm * [tap_distance_mm $next $feed_x $feed_y] + $after_feed }]
+        puts [format "%s/clk: late, moved from %s to %s, estimated %.3f ns" \
+          [$inst getName] [$tap getName] [$next getName] $arrival]
+        set tap $next
+        set retapped 1
+      }
+    }
+
+    # Delay after a move waits for the next round's extraction. A buffer
+    # that takes the pin no closer to its target is taken out again, so that
+    # no pin ends further off than it started and rounds can't swing a pin
+    # between early and late.
+    while { !$retapped && $target - $arrival > 0.05 && $added < 10 } {
       set name eco_clock_delay_$delay_buffers
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_buffer]
       set net [odb::dbNet_create $block $name]
       $net setSigType CLOCK
-      set feed [$iterm getNet]
+      set feed_net [$iterm getNet]
       $iterm disconnect
       $iterm connect $net
-      [$buffer findITerm A] connect $feed
+      [$buffer findITerm A] connect $feed_net
       [$buffer findITerm X] connect $net
-      lassign [[$feed getFirstDriverInst] getLocation] x y
+      lassign [[$feed_net getFirstDriverInst] getLocation] x y
       lassign [nearest_row_point $x $y] x y
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       set later [clock_arrival_at $pin $corner]
-      set step [expr { max(0.02, $later - $arrival) }]
+      if { abs($later - $target) >= abs($arrival - $target) } {
+        $iterm disconnect
+        $iterm connect $feed_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        break
+      }
       set arrival $later
       incr added
       incr delay_buffers
     }
-    puts [format "%s/clk: arrival %.3f ns, now %.3f ns with %d buffers, target %.3f ns (registers %.3f, block %.3f)" \
-      [$inst getName] $start $arrival $added $target $register_mean $insertion]
+    puts [format "%s/clk: arrival %.3f ns, now %.3f ns with %d buffers, fed from %s, target %.3f ns (registers %.3f, block %.3f), %+.3f ns off" \
+      [$inst getName] $start $arrival $added [$tap getName] $target $register_mean $insertion [expr { $arrival - $target }]]
+    if { abs($arrival - $target) > 0.5 } {
+      lappend missed [$inst getName]
+    }
+  }
+  if { [llength $missed] > 0 } {
+    error "block clock pins more than 0.5 ns from their targets: $missed"
   }
 }
 
@@ -150,6 +211,15 @@ foreach inst [changed_cells $before] {
     }
   }
 }
+# A tap's net that gained or lost a block's clock buffer is routed again, and
+# each move counts as a change, so that the round's database is passed on
+foreach net [lsort -unique $retapped_nets] {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr nets
+}
+incr cells [expr { [llength $retapped_nets] / 2 }]
 puts "ECO cells: $cells, nets routed again: $nets"
 global_route -end_incremental {*}$incremental_args -congestion_report_file $reports/12_congestion_$corner.rpt
 
