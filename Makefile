@@ -100,7 +100,7 @@ include flow/handoff.mk
 # Every level from its sources to GDS, the sign-off command on each, then the
 # project's own checks across the levels. Every step runs, and any failure
 # fails the whole.
-SIGNOFF_STEPS = handoff check-handoff-sdc budgets power-sources-bbv_top signoff-bbv_sector signoff-bbv_top flat-timing check-ir-split \
+SIGNOFF_STEPS = handoff check-handoff-sdc check-views budgets power-sources-bbv_top signoff-bbv_sector signoff-bbv_top flat-timing check-ir-split \
   scan-sim four-state mbist-gls memory-report check-outline antenna-strict
 .PHONY: signoff
 signoff:

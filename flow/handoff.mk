@@ -108,3 +108,24 @@ check-handoff-negative: $(HANDOFF)/bbv_sector/handoff.done
 	  echo "budgets passed a port without delays"; exit 1; \
 	fi
 	@echo "check-handoff-sdc and budgets failed on every broken copy, as they should"
+
+# Clock tree paths of every hand-off Liberty view: both arcs on clk, and the
+# shortest path no longer than the longest. The negative case swaps the two
+# arcs of the sector's slow view and removes its fast view.
+VIEW_CORNERS = slow fast typ
+check_views = python3 $(FLOW_SCRIPTS)/check_views.py
+
+.PHONY: check-views check-views-negative
+check-views: $(HANDOFF_LEVELS:%=$(HANDOFF)/%/handoff.done)
+	$(check_views) $(foreach level,$(HANDOFF_LEVELS),$(VIEW_CORNERS:%=$(HANDOFF)/$(level)/$(level)_%.lib))
+
+VIEWS_NEGATIVE = $(HANDOFF)/work/views_negative
+check-views-negative: $(HANDOFF)/bbv_sector/handoff.done
+	rm -rf $(VIEWS_NEGATIVE)
+	mkdir -p $(VIEWS_NEGATIVE)
+	sed -e 's/min_clock_tree_path/SWAPPED_clock_tree_path/; s/max_clock_tree_path/min_clock_tree_path/; s/SWAPPED_clock_tree_path/max_clock_tree_path/' \
+	  $(HANDOFF)/bbv_sector/bbv_sector_slow.lib > $(VIEWS_NEGATIVE)/swapped.lib
+	for case in swapped.lib missing.lib; do \
+	  if $(check_views) $(VIEWS_NEGATIVE)/$$case; then echo "check-views passed $$case"; exit 1; fi; \
+	done
+	@echo "check-views failed on every broken view, as it should"
