@@ -64,6 +64,7 @@ if { $::env(ECO_REPAIR) == "setup" } {
 # registers 0.5 ns from the core registers' mean, which is the pin's
 # distance from its target, so a pin that ends further off stops the round.
 set retapped_nets {}
+set clock_edits 0
 if { $::env(ECO_REPAIR) == "clock" } {
   source [file dirname [info script]]/block_clock.tcl
   set clock_net [[$block findBTerm clk] getNet]
@@ -98,7 +99,29 @@ if { $::env(ECO_REPAIR) == "clock" } {
     }
     set tap [[[$feed findITerm A] getNet] getFirstDriverInst]
 
-    if { $arrival - $target > 0.2 } {
+    # A late pin first loses the delay buffers of earlier rounds, whose nets
+    # are routed again; the next round measures it
+    set delays {}
+    set driver [[$iterm getNet] getFirstDriverInst]
+    while { $driver != $feed } {
+      lappend delays $driver
+      set driver [[[$driver findITerm A] getNet] getFirstDriverInst]
+    }
+    if { $arrival - $target > 0.2 && [llength $delays] > 0 } {
+      set feed_net [[$feed findITerm X] getNet]
+      foreach buffer $delays {
+        set output [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+      }
+      $iterm connect $feed_net
+      lappend retapped_nets $feed_net
+      incr clock_edits
+      set arrival [clock_arrival_at [$feed getName]/X $corner]
+      puts [format "%s/clk: late, %d delay buffers taken out, estimated %.3f ns" \
+        [$inst getName] [llength $delays] $arrival]
+      set retapped 1
+    } elseif { $arrival - $target > 0.2 } {
       lassign [$feed getLocation] feed_x feed_y
       set tap_arrival [clock_arrival_at [$tap getName]/X $corner]
       set feed_arrival [clock_arrival_at [$feed getName]/A $corner]
@@ -110,6 +133,7 @@ if { $::env(ECO_REPAIR) == "clock" } {
         move_to_tap $feed $next
         set taps [take_tap_slot [give_tap_slot $taps $tap] $next]
         lappend retapped_nets $old_net [[$feed findITerm A] getNet]
+        incr clock_edits
         set arrival [expr { [clock_arrival_at [$next getName]/X $corner] \
           + $per_mm * [tap_distance_mm $next $feed_x $feed_y] + $after_feed }]
         puts [format "%s/clk: late, moved from %s to %s, estimated %.3f ns" \
@@ -211,15 +235,16 @@ foreach inst [changed_cells $before] {
     }
   }
 }
-# A tap's net that gained or lost a block's clock buffer is routed again, and
-# each move counts as a change, so that the round's database is passed on
+# A clock net that gained or lost a block's clock buffer or delay buffers is
+# routed again, and each such edit counts as a change, so that the round's
+# database is passed on
 foreach net [lsort -unique $retapped_nets] {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
   incr nets
 }
-incr cells [expr { [llength $retapped_nets] / 2 }]
+incr cells $clock_edits
 puts "ECO cells: $cells, nets routed again: $nets"
 global_route -end_incremental {*}$incremental_args -congestion_report_file $reports/12_congestion_$corner.rpt
 
