@@ -197,8 +197,8 @@ metastability modelled at the synchronizers).
      - The specification still gave 3,600 top flops, segments of 100 or 101
        and chains of 495 to 497 after the logger gained 139 flops.
      - low
-     - The Scan section gives 3,738 flops, segments of 107 or 108 and chains
-       of 502 to 504.
+     - The Scan section states the flop count, segment and chain lengths of
+       the current build.
      - ``scan-sim`` chain lengths
    * - 18
      - The 0.15 ns minimum delay on the sector's settings, configuration and

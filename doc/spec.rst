@@ -331,29 +331,43 @@ input.
 At the top, each sector's ``clk`` pin gets its own buffer beside the pin. The
 sector's views carry the mean clock arrival at its registers, counted from
 the loads of its ``clk`` pin (``bbv_sector.clock``, 1.264 ns at the slow
-corner on the routed sector). The tree stage feeds each pin's buffer from
-the point of the top's register tree whose arrival, plus the buffer and the
-wire, comes closest to the top registers' mean less that figure. Every
-arrival here is the mean of early and late at the slow corner, as the port
-budgets count them. The sector's registers then see the clock at the top
-registers' mean, which is what both levels' port budgets count from. The
-Liberty view's ``max_clock_tree_path`` is the wrong figure for this. It is
-the latest register, late-derated, and it carries the port's driving cell,
-so it reads 1.447 ns. Aimed with it, the release build's sectors stood 0.42
-to 0.60 ns ahead of the top's registers.
+corner on the routed sector). A pin's target is the top registers' mean
+arrival less that figure, so that the sector's registers see the clock at
+the top registers' mean, which is what both levels' port budgets count
+from. Every arrival here is the mean of early and late at the slow corner,
+as the port budgets count them. The Liberty view's ``max_clock_tree_path``
+is the wrong figure for this: it is the latest register, not the mean.
 
-The tree stage works on placement estimates, which take every clock wire at
-the resistance of the lower metals. Routed, the long wires to the sector
-pins came out 0.1 to 0.34 ns faster. So the first ECO round measures each
-sector pin again on the extraction and puts buffers (``sg13g2_buf_4``)
-between the pin's own clock buffer and the pin, one at a time, until the pin
-is within half a buffer's delay of its target. A pin that ends up late is
-reported and left alone. The tree builder's own balancing of macro pins
-leaves the insertion delay out, and put the sectors' registers about 2 ns
-behind the top's (``runs/2026-12-21-top-clock-tree.rst``). The trees are
-also built without regard to the macros, which the legalizer then moves
-the buffers off: routed round them, a sixth of the top's registers got the
-clock 0.5 to 0.9 ns late.
+The tree stage feeds each pin's buffer from a buffer of the top's clock
+tree (a tap), reached from the ``clk`` port through buffers only. Pins may
+share a tap as long as its net keeps to eight loads. Of the taps with a free
+load, a pin takes the one whose arrival, plus 0.15 ns for the buffer and
+0.2 ns a millimetre of wire, comes closest to the target without passing
+it, or else the earliest, since an early pin can be delayed later and a
+late one cannot. The sectors' pins lie 0.9 to 2.4 mm from the clock input
+repeater, the tree's first buffer, and all four share it, since from any
+later tap they would reach their targets later still.
+
+The tree stage works on placement estimates, which read the long wires to
+the sector pins slower than the extraction does, and the registers' mean
+moves once the tree is routed. So the ECO stage's clock round measures each
+sector pin again on the extraction. A pin late by more than 0.2 ns moves to
+the tap that brings it closest to its target without passing it, estimated
+with the wire delay a millimetre of its present feed. A pin early by more
+than 50 ps gets buffers (``sg13g2_buf_4``) between its own clock buffer and
+the pin, one at a time, while each takes it closer. The round repeats on a
+fresh extraction until it changes nothing, at most three times. Flat timing
+allows a sector's registers 0.5 ns from the top registers' mean, which is a
+pin's distance from its target, so a clock round that leaves a pin further
+off stops, and so does the last ECO stage, which checks every pin again on
+its own extraction before its edits.
+
+The tree builder's own balancing of macro pins leaves the insertion delay
+out, and put the sectors' registers about 2 ns behind the top's
+(``runs/2026-12-21-top-clock-tree.rst``). The trees are also built without
+regard to the macros, which the legalizer then moves the buffers off:
+routed round them, a sixth of the top's registers got the clock 0.5 to
+0.9 ns late.
 
 In shift the register port's flops take ``clk`` through the clock mux, and
 the chains pass between them and the core flops. The tree builder balances
@@ -532,10 +546,11 @@ other: the sector chains within each sector, and the top's four against
 them, with short top segments ahead of sector chains where the top has more
 flops than a sector. Chains are stitched by location after global placement
 never end on a synchronizer's first stage or on a flop of another clock than
-``clk``. Each sector has 1,577 flops in chains of 394 to 395, and the top has
-3,738, so each sector chain gets a top segment of 107 or 108 flops ahead of
-it and the top's own four chains take the rest, 502 to 504 flops in every
-one of the 20 chains. A segment takes the flops nearest its sector's
+``clk``. Each sector has 1,577 flops in chains of 394 to 395, and the top,
+as built at 40f1ffa, has 3,750. Each sector chain gets a top segment of 107
+or 108 flops ahead of it, 502 flops in all, and the top's own four chains
+take the rest, 506 or 507 flops, so the 20 chains hold 502 to 507 flops
+and differ by 1.0%. A segment takes the flops nearest its sector's
 ``scan_in`` pin and is ordered as a walk from the pin outwards, each step to
 the nearest flop left, so that it ends beside the pin. The design has no clock
 gates: the only candidates, the MBIST engines, are small, and gating them

@@ -72,9 +72,8 @@ close $file
 # min_ and max_clock_tree_path of its clk pin. write_timing_model chooses the
 # latest register by its latency with a block's own tree, read from the
 # block's clock tree paths, but then writes the arrival at the block's clock
-# pin alone: on the routed top, a sector's pin at 2.136 ns stood as the
-# latest register, below the earliest core register at 2.501 ns. The figures
-# are measured here instead: a register's arrival, early for the minimum and
+# pin alone, which can lie below the earliest register. The figures are
+# measured here instead: a register's arrival, early for the minimum and
 # late for the maximum, plus a block's own clock tree path of the same kind,
 # read from its view of this corner. Where a level has no such block, they
 # equal the timer's.
