@@ -8,12 +8,11 @@ It has one supply, two clocks (``clk`` at 133.3 MHz and ``reg_clk`` at
 20 MHz), two resets and 345 signal pins on three edges. The function and
 the registers are in ``doc/interface.rst`` and the design in
 ``doc/spec.rst``. Every measured figure names the run that made it. Those
-marked "release 1.2" come from the build of 40f1ffa and its sign-off runs,
-which made the hand-off views (``runs/2026-12-24-top-rebuild.rst``). That
-top meets every check of its sign-off but the area goal, and in flat timing
-one sector's clock lies 0.747 ns behind the top's, beyond the 0.5 ns
-allowed (see `Open items`_), so the views describe a block that is not yet
-final.
+marked "release 1.3" come from the build of 8eda095 and its sign-off runs,
+which made the hand-off views (``runs/2026-12-24-sector-clock-taps.rst``).
+That top misses setup by 0.213 ns at one output, ``scan_out[2]``, and flat
+timing misses hold by 0.014 ns at three ``summary_data`` outputs (see `Open
+items`_), so the views describe a block that is not yet final.
 
 
 Outline and pins
@@ -133,19 +132,19 @@ into 2% inside a sector and 1% in the top.
 
    * - part
      - share
-     - release 1.2
+     - release 1.3
    * - sector, from its TopMetal1 pins
      - 2%
      - 0.16% (1.95 mV), sector sign-off
    * - top, from the feed points
      - 1%
-     - 0.31% (3.66 mV, ``VDD``; ``VSS`` 0.28%), top sign-off
+     - 0.27% (``VDD``), 0.28% (3.38 mV, ``VSS``), top sign-off
    * - block, the two added
      - 3%
-     - 0.468%, ``make check-ir-split``
+     - 0.444%, ``make check-ir-split``
 
-Sign-off gives 19.0 mW for a sector on the bench workload and 120.9 mW for
-the top (release 1.2, ``runs/signoff.csv``). The top's figure counts each
+Sign-off gives 19.0 mW for a sector on the bench workload and 120.7 mW for
+the top (release 1.3, ``runs/signoff.csv``). The top's figure counts each
 sector with the 19.0 mW of its own run.
 
 
@@ -161,26 +160,31 @@ mode ``reg_clk`` reaches no register. The constraints name the mux output
 ``port_clk``, derived from whichever clock passes in the mode. The block
 has no clock gates.
 
-Each sector's ``clk`` pin is fed from the point of the top's tree whose
-arrival leads the top registers' mean by the mean arrival at the sector's
-own registers, which the sector's views carry (``bbv_sector.clock``,
-1.264 ns at the slow corner). After routing, the first ECO round adds
-buffers at each pin until it is within half a buffer of that target
-(``runs/2026-12-23-sector-clock-and-last-eco.rst``). It cannot make a pin
-earlier. In flat timing of release 1.2 the sectors' registers see ``clk``
-0.078 to 0.747 ns late against the top's at the slow corner, and 0.111 to
-0.451 ns late at the fast one, where 0.5 ns is allowed, so ``u_sector2``
-is beyond it at the slow corner. In shift the
+Each sector's ``clk`` pin has a buffer of its own beside it, fed from the
+top's clock tree so that the sector's registers see the clock at the top
+registers' mean arrival, which both levels' port budgets count from. The
+sector's views carry the mean arrival at its registers (``bbv_sector.clock``,
+1.264 ns at the slow corner), and each pin's target is the top registers'
+mean less that figure (``doc/spec.rst``, Clocks). In release 1.3 all four
+pins hang on the clock input repeater, the tree's first buffer, and reach
+their targets 0.22 to 0.42 ns late at the slow corner (ECO stage, on its
+extraction): no tap of the tree is earlier. In flat timing the sectors'
+registers see ``clk`` 0.213 to 0.417 ns after the top's at the slow corner
+and 0.219 to 0.364 ns at the fast one, within the 0.5 ns allowed. In shift the
 register port's flops, reached through the mux, are brought to the core
 registers' mean at the slow corner
 (``runs/2026-12-22-top-wire-model-and-test-clock.rst``).
 
-The figures below are those of release 1.2 (hand-off views and top
-sign-off). In the slow view the longest path is shorter than the shortest
-one and than the registers' mean latency, which the timer wrote as it is
-and whose cause has not been traced, so the arcs are best checked against
-the netlist and SPEF before they are used. The timing model writes no tree arc for ``reg_clk``, whose
-registers lie behind the test clock mux.
+The views' ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``
+are the earliest and the latest arrival of the edge at any register of the
+block, the sectors' registers included: a sector's pin arrival plus the
+sector view's own clock tree path. They are written without the
+constraints' 0.95 and 1.05 derates, like the model's other arcs, and from
+the nominal extraction, where sign-off's mean latency at the slow corner is
+measured on maximum RC. ``make check-views`` checks that each view carries
+both and that the shortest is no longer than the longest. The timing model
+writes no tree arc for ``reg_clk``, whose registers lie behind the test
+clock mux. The figures below are those of release 1.3.
 
 .. list-table:: Clock tree as seen from the pins
    :header-rows: 1
@@ -188,17 +192,17 @@ registers lie behind the test clock mux.
    * - figure
      - ``clk``
      - ``reg_clk``
-   * - insertion delay, slow Liberty view (``max_clock_tree_path``)
-     - 2.136 ns
-     - not in the view
-   * - insertion delay, fast Liberty view (``max_clock_tree_path``)
-     - 1.178 ns
-     - not in the view
-   * - shortest path in the tree, slow and fast views (``min_clock_tree_path``)
-     - 2.501 and 1.194 ns
-     - not in the view
-   * - skew at the registers, slow corner, top sign-off
-     - 0.243 ns, with a mean latency of 2.78 ns
+   * - longest path to a register, slow and fast views
+       (``max_clock_tree_path``, rise)
+     - 2.991 and 1.619 ns
+     - not in the views
+   * - shortest path to a register, slow and fast views
+       (``min_clock_tree_path``, rise)
+     - 2.249 and 1.062 ns
+     - not in the views
+   * - mean latency and skew at the top's registers, slow corner, top
+       sign-off
+     - 2.47 ns, skew 0.21 ns
      - not reported apart
 
 Port budgets
@@ -290,10 +294,10 @@ Scan
 The block has 20 chains, all shifted together at 40 ns with ``test_mode``
 and ``scan_en`` high. Chains 4k to 4k+3 run through sector k. Each starts
 with a segment of 107 or 108 top flops nearest the sector's ``scan_in``
-pin and continues in a sector chain of 394 or 395 flops. Chains 16 to 19
-hold the top's other flops. Every chain holds 502 to 504 flops, and all 20
-shifted correctly on the routed netlists of both levels (``tb/gls``,
-6ec81a8).
+pin and continues in a sector chain of 394 or 395 flops, 502 flops in
+all. Chains 16 to 19 hold the top's other flops, 506 or 507 each. All 20
+shifted correctly on the routed netlists of both levels (``make scan-sim``,
+release 1.3).
 
 ``test_mode`` is static and high only for scan. It switches the test clock
 mux from ``reg_clk`` to ``clk``, so that the register port's flops shift
@@ -430,24 +434,27 @@ release it signs off with.
 Open items
 ----------
 
-- Sign-off. The top of release 1.2 passes every check of its sign-off but
-  the area goal: setup and hold in every mode at both corners, slew,
-  capacitance and fanout, DRC, LVS, routing and antennas.
+- Sign-off. The top of release 1.3 misses setup by 0.213 ns at
+  ``scan_out[2]``, from ``u_sector0``, in func and mbist at the slow
+  corner, and passes every other check of its sign-off but the area goal.
+  The sector clock pins share the earliest tap of the tree and still reach
+  their targets 0.22 to 0.42 ns late; the planned mend delays the core tree
+  behind the clock input repeater.
 - Area. The die, 5.054 mm2, is larger than the area goal of 4.5 mm2. At
   the goal the east strip would be 193 um wide for about 816 wires and the
   band's rows 77% full, and global routing overflowed
   (``runs/2026-12-22-top-outline.rst``).
 - Antennas. The kit's antenna deck with diode credit removed, which the
   sign-off command does not run, is run by ``make antenna-strict``. On
-  release 1.2 no net is above 220. Between 200 and 220 it lists, in each
+  release 1.3 no net is above 220. Between 200 and 220 it lists, in each
   sector, ``net3559`` (218.88), ``net3562`` (216.06) and ``net3611``
-  (205.36), and no net of the top.
-- Flat timing. Release 1.2 meets setup (+0.052 ns) and hold (+0.005 ns at
-  the fast corner) in every mode, but ``u_sector2``'s registers see
-  ``clk`` 0.747 ns after the top's at the slow corner, beyond the 0.5 ns
-  that the sector's port budgets allow for. The clock tree stage found only
-  one tap early enough for the four sector pins
-  (``runs/2026-12-24-top-rebuild.rst``).
+  (205.36), and at the top ``net19082`` (200.92) and
+  ``u_regs.written[11]`` (200.28).
+- Flat timing. Release 1.3 puts every sector's registers within 0.5 ns of
+  the top's (+0.213 to +0.417 ns slow, +0.219 to +0.364 ns fast) and meets
+  setup (+0.057 ns), but misses hold by 0.014 ns at three ``summary_data``
+  outputs at the fast corner, where the top's own sign-off meets hold; the
+  difference has not been traced.
 - Register-port reset in test mode. With ``test_mode`` high, ``reg_rst_n``
   must stay low for at least one ``clk`` cycle (``doc/interface.rst``,
   Resets, and design review row 32).

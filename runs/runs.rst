@@ -473,3 +473,25 @@ and hold at the fast corner with minimum RC. Area is the die.
      - 0 (sign-off DRC)
      - 1,835.52 x 2,753.52
      - ``2026-12-24-top-rebuild.rst``
+   * - release 1.3, sector clock taps shared, top from its clock tree
+     - 8eda095
+     - ``bbv_sector``
+     - sign-off, SIGNOFF PASS
+     - +0.041
+     - 0.00
+     - +0.052
+     - 0
+     - 0 (sign-off DRC)
+     - 1,495.68 x 476.28 (sector)
+     - ``2026-12-24-sector-clock-taps.rst``
+   * - release 1.3, sector clock taps shared, top from its clock tree
+     - 8eda095
+     - ``bbv_top``
+     - sign-off, SIGNOFF FAIL (1 setup endpoint), area goal open
+     - -0.213 (func, mbist)
+     - -0.21
+     - +0.052
+     - 7
+     - 0 (sign-off DRC)
+     - 1,835.52 x 2,753.52
+     - ``2026-12-24-sector-clock-taps.rst``

@@ -17,16 +17,16 @@ bbv_sector,wire_length_um,685749
 bbv_top,bench_cycles_per_map,72
 bbv_top,bench_latency_cycles,30
 bbv_top,bench_mbist_cycles,5154
-bbv_top,cell_area_um2,699243
+bbv_top,cell_area_um2,699569
 bbv_top,core_area_um2,5.01084e+06
 bbv_top,die_area_um2,5.05414e+06
 bbv_top,excepted_endpoints,2744
 bbv_top,exceptions,8
-bbv_top,hold_slack_ns,0.026006
+bbv_top,hold_slack_ns,0.052292
 bbv_top,max_delays_ns,22.5
 bbv_top,period_ns,7.5
-bbv_top,power_mw,120.889
-bbv_top,setup_slack_ns,0.051129
+bbv_top,power_mw,120.69
+bbv_top,setup_slack_ns,-0.213114
 bbv_top,synth_cells,47829
 bbv_top,timed_endpoints,28688
-bbv_top,wire_length_um,5.15626e+06
+bbv_top,wire_length_um,5.13832e+06

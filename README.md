@@ -14,17 +14,22 @@ clock.
 The die is 1.5 times as tall as it is wide (1,835.52 x 2,753.52 um): the
 sectors are stacked on the west, the cluster buses come down an east strip,
 and the top's logic lies in a band south of the stack (`doc/spec.rst`,
-Floorplan). The picture is the routed top of release 1.2.
+Floorplan). The picture is the routed top of release 1.3.
 
-**Not signed off.** Release 1.2 is the build of 40f1ffa
-(`runs/2026-12-24-top-rebuild.rst`), where the top's register port and
-counters were mended and the top laid out again. `bbv_sector` gives SIGNOFF
-PASS, also with `--release`. `bbv_top` gives SIGNOFF OPEN: all 30 checks
-that judge it pass, DRC and LVS included, and only the area goal is open.
-Flat timing across the levels meets setup and hold in every mode, but one
-sector's registers see the clock 0.747 ns after the top's, where 0.5 ns is
-allowed. Every figure in the table comes from release 1.2 unless its last
-column says otherwise.
+**Not signed off.** Release 1.3 is the build of 8eda095
+(`runs/2026-12-24-sector-clock-taps.rst`), where the top was laid out again
+from its clock tree: the sector clock pins may now share a tap, the ECO's
+clock round can move a late pin to an earlier tap and stops on a pin more
+than 0.5 ns off, and the views' clock tree paths are measured. `bbv_sector`
+gives SIGNOFF PASS; its database came out byte-identical to release 1.2's.
+`bbv_top` gives SIGNOFF FAIL on one setup endpoint: `scan_out[2]`, from
+`u_sector0`, misses by 0.213 ns in func and mbist at the slow corner, since
+the sectors' clocks now arrive 0.22 to 0.42 ns after their targets. All
+other checks that judge it pass but the area goal. Flat timing now puts
+every sector's registers within 0.5 ns of the top's (+0.213 to +0.417 ns)
+and meets setup (+0.057 ns), but misses hold by 0.014 ns at three
+`summary_data` outputs at the fast corner. Every figure
+in the table comes from release 1.3 unless its last column says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,45 +42,50 @@ column says otherwise.
 | `bbv_sector` DRC, LVS, antennas, slew | clean | clean (DRC 547 s) | sector sign-off |
 | `bbv_sector` static IR drop | 2% (sector's share of 3%) | 0.16% | sector sign-off |
 | `bbv_sector` clock | tree built, ports near the mean | latency 1.48 ns, skew 0.18 ns, port skew 0.15 ns | sector sign-off |
-| `bbv_top` setup, slow corner, max RC | no violation | +0.051 ns (func, mbist); +8.05 ns (shift) | top sign-off |
-| `bbv_top` hold, fast corner, min RC | no violation | +0.056 ns (func, mbist); +0.026 ns (shift) | top sign-off |
+| `bbv_top` setup, slow corner, max RC | no violation | **fail**: -0.213 ns at `scan_out[2]` from `u_sector0` (func, mbist), the only endpoint; +7.91 ns (shift) | top sign-off |
+| `bbv_top` hold, fast corner, min RC | no violation | +0.060 ns (func, mbist); +0.052 ns (shift) | top sign-off |
 | `bbv_top` slew, capacitance, fanout | Liberty limits, fanout 8 | pass | top sign-off |
 | `bbv_top` clock tree | slew 150 ps (typical), fanout 8 | pass | top sign-off |
 | `bbv_top` routing, antennas, LVS | clean | router markers 0, antennas clean, LVS clean | top sign-off |
-| `bbv_top` DRC | clean | clean (the kit's deck, 3,303 s) | top sign-off |
-| `bbv_top` clock | tree built | mean latency 2.78 ns at the registers (slow corner), skew 0.24 ns, port skew 0.057 ns | top sign-off |
-| `bbv_top` static IR drop | 1% (top's share of 3%) | 0.31% on VDD (3.66 mV), 0.28% on VSS (3.39 mV), fed at the strap ends of `signoff/bbv_top.sources.toml`; 0.468% with the sector's 0.162% (`make check-ir-split`, pass) | top sign-off; `make check-ir-split` |
-| flat timing across both levels, three modes | no violation | **fail** on the sector clock offset: `u_sector2` +0.747 ns at the slow corner (0.5 ns allowed; the others +0.078 to +0.287 ns at either corner); setup +0.052 ns, hold +0.005 ns in every mode | `make flat-timing` |
-| strict antenna deck (no diode credit) | no net above a ratio of 220 | pass: no net above 220; listed between 200 and 220 are, in each of the four sectors, `net3559` (218.88 at Metal3), `net3562` (216.06) and `net3611` (205.36 at Metal4), and no net of the top | `make antenna-strict` |
+| `bbv_top` DRC | clean | clean (the kit's deck, 3,375 s) | top sign-off |
+| `bbv_top` clock | tree built | mean latency 2.47 ns at the registers (slow corner), skew 0.21 ns, port skew 0.070 ns | top sign-off |
+| `bbv_top` static IR drop | 1% (top's share of 3%) | 0.27% on VDD, 0.28% on VSS (3.38 mV), fed at the strap ends of `signoff/bbv_top.sources.toml`; 0.444% with the sector's 0.162% (`make check-ir-split`, pass) | top sign-off; `make check-ir-split` |
+| flat timing across both levels, three modes | no violation | **fail** on hold: -0.014 ns at `summary_data` outputs at the fast corner; sector clock offsets pass, +0.213 to +0.417 ns slow and +0.219 to +0.364 ns fast (0.5 ns allowed); setup +0.057 ns | `make flat-timing` |
+| strict antenna deck (no diode credit) | no net above a ratio of 220 | pass: no net above 220; listed between 200 and 220 are, in each of the four sectors, `net3559` (218.88 at Metal3), `net3562` (216.06) and `net3611` (205.36 at Metal4), and at the top `net19082` (200.92) and `u_regs.written[11]` (200.28) | `make antenna-strict` |
 | outline | about 1.5 times as tall as wide | 1,835.52 x 2,753.52 um, 1.500 (`make check-outline` on the final database); 5.054 mm2, goal 4.5 mm2 not met | `make check-outline` |
 | channels between partitions | at most 40 um | 30 um | top floorplan |
 | scan chains | 4 a partition and 4 at the top, within 10% | 20 chains of 502 to 507 flops (1.0%), shifted on the routed netlists; the sector's 4 of 394 to 395 | `make scan-sim` |
 | four-state after reset | no control output unknown | pass | `make four-state` |
-| hand-off views and constraints | every mode's SDC reads cleanly | both levels, three modes each, pass; every sector port has a budget | `make handoff check-handoff-sdc budgets` |
+| hand-off views and constraints | every mode's SDC reads cleanly | both levels, three modes each, pass; every sector port has a budget; every view's clock tree paths ordered (`make check-views`) | `make handoff check-handoff-sdc check-views budgets` |
 | partition starting utilization | 54% | 54.0% | sector floorplan |
 | coverage | 90% of lines and branches | top 99.5% lines, 99.3% branches; sector 99.8%, 99.5% | sign-off of each level |
 | mutants | 85% of 30, 70% of 20 in control | top 90%, 75%; sector 90%, 95% | sign-off of each level |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the build of 40f1ffa, in the working checkout with an empty
-build folder, at the default 8 threads. The sector was built first, at
-c5ecfa2, whose sector inputs are those of 40f1ffa, and the top at 40f1ffa.
-The steps of `make signoff` ran as separate targets, not as one command. The
-sector took 10 minutes to its views and the top 1 h 48 min from there to
-GDS, with 44 minutes of detailed routing. Commits after 40f1ffa change the
-bench, documents and sign-off settings only, none of them a flow input. The
+Release 1.3 is the build of 8eda095, in the working checkout at the default
+8 threads, on the build folder of release 1.2: make reran what the flow's
+changes touched, the sector from its clock tree (its database and views
+came out byte-identical) and the top from its clock tree. The top's
+stages from its clock tree to GDS ran for 2 h 24 min: 57 minutes of
+detailed routing, 40 of ECO rounds and 37 of the last ECO stage, which ran
+a second time after a first run was stopped by an edit of its script
+(`runs/2026-12-24-sector-clock-taps.rst`).
+The steps of `make signoff` ran as separate targets, not as one command.
+Commits after 8eda095 change a comment of `abstract.tcl`, documents and the
+pending list, none of them a flow input that changes a result. The
 hand-off views are those of `make handoff` on this build
 (`doc/integration.rst`).
 
-Signed off: `bbv_sector` (SIGNOFF PASS, also with `--release`). Met on the
-top: every check of its sign-off but the area goal, and the project's
-outline, scan, four-state, MBIST, memory report, hand-off, IR sum and
-strict antenna checks. Open: the items under Status. Release 1.1 (a9180de)
-is recorded in `runs/2026-12-23-clean-build.rst` and release 1.0 (c7cfea5)
-in `runs/2026-12-23-release-build.rst`. No ECO script or patch is kept for
-an earlier layout: the mends of 40f1ffa went into the RTL and the top was
-laid out again.
+Signed off: `bbv_sector` (SIGNOFF PASS). Met on the top: every check of its
+sign-off but one setup endpoint and the area goal, and the project's
+outline, scan, four-state, MBIST, memory report, hand-off, views, IR sum and
+strict antenna checks. Open: the items under Status. Release 1.2 (40f1ffa)
+is recorded in `runs/2026-12-24-top-rebuild.rst`, release 1.1 (a9180de) in
+`runs/2026-12-23-clean-build.rst` and release 1.0 (c7cfea5) in
+`runs/2026-12-23-release-build.rst`. No ECO script or patch is kept for an
+earlier layout: the mends of this release are in the flow, and the top was
+laid out again from its clock tree.
 
 ## Status
 
@@ -86,27 +96,32 @@ generated cases; the RTL of both levels at full size with
 self-checking bench (eleven runs) with coverage and mutants above their
 bars at both levels, and the register port's own bench (`make
 reg-port-check`); constraints per mode and level; the sector, signed off;
-the top's sign-off but for its area goal; the top's outline check; the scan
-shift through all 20 chains, the four-state run and MBIST with the memory
-report on the routed netlists; the strict antenna deck; the hand-off views
-of both levels with their standalone SDC, which read cleanly in a plain
-timer, and the sector's budgets table; CI on the placed sector's views.
+the top's outline check; the scan shift through all 20 chains, the
+four-state run and MBIST with the memory report on the routed netlists; the
+strict antenna deck; the hand-off views of both levels with their
+standalone SDC, which read cleanly in a plain timer, their clock tree paths
+(`make check-views`), and the sector's budgets table; the sector clock
+pins' offset from the top's registers, which the flow now checks in its
+last ECO stage; CI on the placed sector's views.
 
 Open:
-- flat timing: `u_sector2`'s registers see `clk` 0.747 ns after the top's
-  at the slow corner, against 0.5 ns allowed. The clock tree stage gives
-  each sector pin a tap of its own, and in this build only one tap was
-  early enough, so three pins got later ones; the ECO clock round can only
-  add delay (`runs/2026-12-24-top-rebuild.rst`). Setup and hold pass;
+- top setup: `u_sector0/scan_out[2]` to `scan_out[2]` misses by 0.213 ns
+  in func and mbist at the slow corner. All four sector clock pins hang on
+  the clock input repeater, the earliest tap, and still reach their
+  targets 0.22 to 0.42 ns late, since the top's registers are clocked at
+  2.475 ns on the ECO's extraction; this output path loses that time. The
+  next step is to delay the core tree behind the repeater, by about
+  0.32 ns, in the ECO's clock round ahead of its setup and hold rounds, and
+  lay out the top again from its ECO stage (`signoff/pending`);
+- flat timing: hold -0.014 ns at the fast corner at three `summary_data`
+  output ports (TNS -0.051 ns), where the top's own sign-off meets hold;
+  not traced (`signoff/pending`);
 - the die area: 5.054 mm2 against the goal of 4.5 mm2 (`signoff/pending`);
-- `signoff run --release` on the top fails on the area goal, since nothing
-  may be open at a release;
+- `signoff run --release` on the top fails on these, since nothing may be
+  open at a release;
 - in test mode, a register-port reset shorter than one `clk` cycle can
   pass an abandoned access's acknowledge to the next access (design review
   row 32); the interface requires a longer reset there;
-- the top's slow Liberty view carries a `max_clock_tree_path` (2.136 ns)
-  below its `min_clock_tree_path` (2.501 ns) and below the registers' mean
-  latency; the cause has not been traced (`doc/integration.rst`);
 - the top's floorplan check in CI no longer sees the pins, which the top
   places in global placement; they are checked on the placed database.
 
@@ -135,12 +150,13 @@ its floorplan is checked, and `signoff run --early` runs on its netlist with
 the same views. The placed views have ideal clocks and placement parasitics,
 so their timing is an estimate and they serve only these checks. CI does not
 route the sector, and every sign-off build reads the routed sector's views
-in `build/bbv_sector/abstract/`. A dry run of `.ci/run` at 855aaef on a
-clean clone with an empty HOME passed in 7.1 minutes, most of it in the
+in `build/bbv_sector/abstract/`. A dry run of `.ci/run` at b0dd6ab on a
+clean clone with an empty HOME passed in 8.1 minutes, most of it in the
 top's mutant runs.
 
 `make signoff` builds both levels from their sources to GDS, writes the
-hand-off views and checks their constraints, tables the sector's budgets,
+hand-off views and checks their constraints and clock tree paths, tables
+the sector's budgets,
 runs the whole sign-off on each level, then flat timing across both levels,
 the IR sum, the scan shift simulation, the four-state simulation, the MBIST
 run on the final netlists, the memory-test report, the outline check and the
@@ -154,7 +170,9 @@ level's views in `build/handoff/LEVEL/`: GDS, LEF, Liberty at slow, fast and
 typical, netlist, SPEF at max and min RC, and an SDC for each mode written by
 the timer), `signoff-` (a whole sign-off run, recorded). Across levels:
 `check-handoff-sdc` (reads each hand-off SDC in a plain OpenSTA session with
-the hand-off netlist and fails on any message), `budgets` (the sector's port
+the hand-off netlist and fails on any message), `check-views` (each
+hand-off Liberty view carries both clock tree paths on `clk`, the shortest
+no longer than the longest), `budgets` (the sector's port
 budgets in each mode in `build/handoff/bbv_sector.budgets.rst`; fails on a
 port without one), `flat-timing`, `check-ir-split`, `scan-sim`, `four-state`,
 `mbist-gls`, `memory-report`, `check-outline` (the top's height over width
@@ -163,8 +181,8 @@ run-time copy of the kit's antenna deck that credits a diode to a layer only
 where that layer or a lower one joins it; each marker is traced to its net,
 ratios of 200 to 220 are listed and any above fails). Each project check has
 a `-negative` target that shows it failing on a broken input
-(`gls-negative`, `check-handoff-negative`, `check-outline-negative`,
-`antenna-strict-negative`). Also `cases` (rewrites `tests/cases/` from the
+(`gls-negative`, `check-handoff-negative`, `check-views-negative`,
+`check-outline-negative`, `antenna-strict-negative`). Also `cases` (rewrites `tests/cases/` from the
 model), `wire-rc-bbv_top` (refits the top's wire capacitance a layer from
 its routed database into `flow/bbv_top/wire_rc.tcl`), and `image-LEVEL`,
 `image-routed-LEVEL` (the pictures under `runs/`).
