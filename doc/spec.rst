@@ -355,8 +355,18 @@ sector pin again on the extraction. A pin late by more than 0.2 ns moves to
 the tap that brings it closest to its target without passing it, estimated
 with the wire delay a millimetre of its present feed. A pin early by more
 than 50 ps gets buffers (``sg13g2_buf_4``) between its own clock buffer and
-the pin, one at a time, while each takes it closer. The round repeats on a
-fresh extraction until it changes nothing, at most three times. Flat timing
+the pin, one at a time, while each takes it closer.
+
+A pin cannot be brought earlier than the clock input repeater. When every
+sector pin hangs on the repeater and the pins are late on the whole, the
+clock round delays the rest of the tree instead: the repeater's other loads
+(the core tree and the register port's test clock) move behind a string of
+``sg13g2_buf_4`` cells that ends in a copy of the repeater. The string is
+sized to the midpoint of the four pins' offsets, so that the earliest and
+the latest pin end equally far from their targets, and the next round
+measures it on the extraction and adds or takes out buffers. The round
+repeats on a fresh extraction until it changes nothing, at most four times.
+Flat timing
 allows a sector's registers 0.5 ns from the top registers' mean, which is a
 pin's distance from its target, so a clock round that leaves a pin further
 off stops, and so does the last ECO stage, which checks every pin again on

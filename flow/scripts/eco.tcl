@@ -16,9 +16,9 @@ if { [info exists ::env(ECO_ROUNDS)] } {
   foreach round $::env(ECO_ROUNDS) {
     lassign [split $round :] corner mode repair
     # A clock round repeats on its own result until one changes nothing, at
-    # most three times, since a moved clock pin is measured only on the next
-    # extraction
-    set passes [expr { $repair == "clock" ? 3 : 1 }]
+    # most four times, since a moved clock pin or a delayed core tree is
+    # measured only on the next extraction
+    set passes [expr { $repair == "clock" ? 4 : 1 }]
     for { set pass 1 } { $pass <= $passes } { incr pass } {
       set name 12_eco_${corner}_${mode}_$repair[expr { $pass > 1 ? "_$pass" : "" }]
       if { $extracted != $odb } {

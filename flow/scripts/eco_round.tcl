@@ -69,11 +69,173 @@ if { $::env(ECO_REPAIR) == "clock" } {
   source [file dirname [info script]]/block_clock.tcl
   set clock_net [[$block findBTerm clk] getNet]
   set register_mean [mean_clock_arrival clk]
-  set taps [block_clock_taps $clock_net $corner]
+  set taps {}
+  foreach tap [block_clock_taps $clock_net $corner] {
+    if { ![string match eco_tree_delay_* [[lindex $tap 0] getName]] } {
+      lappend taps $tap
+    }
+  }
   set delay_buffers 0
   while { [$block findInst eco_clock_delay_${delay_buffers}_buffer] != "NULL" } {
     incr delay_buffers
   }
+
+  # Core tree delay
+  # A pin can be brought no earlier than its tap, so when every block's pin
+  # hangs on the first buffer of the clock's tree and the pins are late on
+  # the whole, the rest of the tree is delayed instead. The buffer's other
+  # loads move behind a string of buffers: sg13g2_buf_4 each, then one of the
+  # first buffer's own cell, which takes over the tree's wire. The string's
+  # delay is set to the midpoint of the pins' offsets, so that the earliest
+  # and the latest pin end equally far from their targets. Its nets have no
+  # extraction yet, so the shift is an estimate and the next clock round
+  # measures it and adds or takes out buffers. The first buffer's net has
+  # changed under its extraction, so the pins wait for that round too.
+  set pin_taps {}
+  set offsets {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ni $::env(HARDENED_BLOCKS) } {
+      continue
+    }
+    set feed [[[$inst findITerm clk] getNet] getFirstDriverInst]
+    while { [string match eco_clock_delay_* [$feed getName]] } {
+      set feed [[[$feed findITerm A] getNet] getFirstDriverInst]
+    }
+    lappend pin_taps [[[$feed findITerm A] getNet] getFirstDriverInst]
+    lappend offsets [expr { [clock_arrival_at [$inst getName]/clk $corner] \
+      - ($register_mean - [block_clock_mean [[$inst getMaster] getName]]) }]
+  }
+  set first_tap [lindex $pin_taps 0]
+  set shared [expr { [llength [lsort -unique $pin_taps]] == 1 && [[$first_tap findITerm A] getNet] == $clock_net }]
+  set midpoint [expr { ([tcl::mathfunc::max {*}$offsets] + [tcl::mathfunc::min {*}$offsets]) / 2 }]
+
+  # The string as it stands, from the first buffer's net to its last buffer
+  set root_net [[$first_tap findITerm X] getNet]
+  set string_buffers {}
+  set buffer ""
+  foreach iterm [$root_net getITerms] {
+    if { [string match eco_tree_delay_* [[$iterm getInst] getName]] } {
+      set buffer [$iterm getInst]
+    }
+  }
+  while { $buffer != "" } {
+    lappend string_buffers $buffer
+    set loads {}
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if { [$iterm getInst] != $buffer } {
+        lappend loads [$iterm getInst]
+      }
+    }
+    set buffer ""
+    if { [llength $loads] == 1 && [string match eco_tree_delay_* [[lindex $loads 0] getName]] } {
+      set buffer [lindex $loads 0]
+    }
+  }
+  puts [format "Block clock pins: offsets %s ns, midpoint %+.3f ns, %s, core tree string of %d buffers" \
+    [join [lmap offset $offsets { format %+.3f $offset }] " "] $midpoint \
+    [expr { $shared ? "all on [$first_tap getName]" : "not all on [$first_tap getName]" }] [llength $string_buffers]]
+
+  proc tree_delay_name { } {
+    set index 0
+    while { [[ord::get_db_block] findInst eco_tree_delay_${index}_buffer] != "NULL" } {
+      incr index
+    }
+    return eco_tree_delay_$index
+  }
+
+  # A sg13g2_buf_4 ahead of the string's last buffer
+  proc add_tree_delay { last corner } {
+    set block [ord::get_db_block]
+    set name [tree_delay_name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set input [[$last findITerm A] getNet]
+    [$last findITerm A] disconnect
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    [$last findITerm A] connect $net
+    lassign [$last getLocation] x y
+    lassign [nearest_row_point $x $y] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return [expr { [clock_arrival_at ${name}_buffer/X $corner] - [clock_arrival_at ${name}_buffer/A $corner] }]
+  }
+
+  set tree_shift 0.0
+  set tree_edited 0
+  if { $shared && $midpoint > 0.1 && [llength $string_buffers] == 0 } {
+    set name [tree_delay_name]
+    set last [odb::dbInst_create $block [$first_tap getMaster] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm [$root_net getITerms] {
+      set load [$iterm getInst]
+      if { $load == $first_tap || [string match clk_block_* [$load getName]] } {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$last findITerm A] connect $root_net
+    [$last findITerm X] connect $net
+    lassign [$first_tap getLocation] x y
+    lassign [nearest_row_point $x $y] x y
+    $last setLocation $x $y
+    $last setPlacementStatus PLACED
+    set tree_shift [expr { [clock_arrival_at ${name}_buffer/X $corner] - [clock_arrival_at ${name}_buffer/A $corner] }]
+    set added 0
+    while { $midpoint - $tree_shift > 0.04 && $added < 12 } {
+      set tree_shift [expr { $tree_shift + [add_tree_delay $last $corner] }]
+      incr added
+    }
+    lappend retapped_nets $root_net $net
+    set tree_edited 1
+    puts [format "Core tree: %s and %d sg13g2_buf_4 put behind %s, estimated %+.3f ns" \
+      ${name}_buffer $added [$first_tap getName] $tree_shift]
+  } elseif { $shared && abs($midpoint) > 0.1 && [llength $string_buffers] > 0 } {
+    # On the extraction each sg13g2_buf_4 of the string is timed as it
+    # stands. Buffers are added or taken out, nearest the last buffer first,
+    # while each brings the estimate closer to the midpoint.
+    set last [lindex $string_buffers end]
+    set delays {}
+    foreach buffer [lrange $string_buffers 0 end-1] {
+      lappend delays [list $buffer [expr { [clock_arrival_at [$buffer getName]/X $corner] \
+        - [clock_arrival_at [$buffer getName]/A $corner] }]]
+    }
+    set count 0
+    while { $midpoint > 0 && $midpoint - $tree_shift > 0.04 && $count < 12 } {
+      set tree_shift [expr { $tree_shift + [add_tree_delay $last $corner] }]
+      incr count
+    }
+    while { $midpoint < 0 && [llength $delays] > 0 } {
+      lassign [lindex $delays end] buffer delay
+      if { abs($tree_shift - $delay - $midpoint) >= abs($tree_shift - $midpoint) } {
+        break
+      }
+      set delays [lrange $delays 0 end-1]
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm X] getNet]
+      foreach load [$output getITerms] {
+        if { [$load getInst] != $buffer } {
+          $load disconnect
+          $load connect $input
+        }
+      }
+      lappend retapped_nets $input
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      set tree_shift [expr { $tree_shift - $delay }]
+      incr count -1
+    }
+    set tree_edited [expr { $count != 0 }]
+    puts [format "Core tree: %+d sg13g2_buf_4 in the string, estimated %+.3f ns" $count $tree_shift]
+  }
+  if { $tree_edited } {
+    incr clock_edits
+  }
+  set register_mean [expr { $register_mean + $tree_shift }]
+
   set missed {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -87,7 +249,7 @@ if { $::env(ECO_REPAIR) == "clock" } {
     set start [clock_arrival_at $pin $corner]
     set arrival $start
     set added 0
-    set retapped 0
+    set retapped $tree_edited
 
     # The pin's own buffer, behind any delay buffers, and the tap feeding it
     set feed [[$iterm getNet] getFirstDriverInst]
@@ -107,7 +269,7 @@ if { $::env(ECO_REPAIR) == "clock" } {
       lappend delays $driver
       set driver [[[$driver findITerm A] getNet] getFirstDriverInst]
     }
-    if { $arrival - $target > 0.2 && [llength $delays] > 0 } {
+    if { !$tree_edited && $arrival - $target > 0.2 && [llength $delays] > 0 } {
       set feed_net [[$feed findITerm X] getNet]
       foreach buffer $delays {
         set output [[$buffer findITerm X] getNet]
@@ -121,7 +283,7 @@ if { $::env(ECO_REPAIR) == "clock" } {
       puts [format "%s/clk: late, %d delay buffers taken out, estimated %.3f ns" \
         [$inst getName] [llength $delays] $arrival]
       set retapped 1
-    } elseif { $arrival - $target > 0.2 } {
+    } elseif { !$tree_edited && $arrival - $target > 0.2 } {
       lassign [$feed getLocation] feed_x feed_y
       set tap_arrival [clock_arrival_at [$tap getName]/X $corner]
       set feed_arrival [clock_arrival_at [$feed getName]/A $corner]
@@ -246,6 +408,17 @@ foreach net [lsort -unique $retapped_nets] {
 }
 incr cells $clock_edits
 puts "ECO cells: $cells, nets routed again: $nets"
+
+# A round that changed nothing passes its input on as it was read. On the
+# top, such a round still left nets unrouted after the incremental route and
+# the fill, with no detailed route to mend them.
+if { $cells == 0 } {
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  set file [open $::env(ECO_OUTPUT).cells w]
+  puts $file 0
+  close $file
+  exit
+}
 global_route -end_incremental {*}$incremental_args -congestion_report_file $reports/12_congestion_$corner.rpt
 
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
