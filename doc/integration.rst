@@ -438,8 +438,10 @@ Open items
   ``scan_out[2]``, from ``u_sector0``, in func and mbist at the slow
   corner, and passes every other check of its sign-off but the area goal.
   The sector clock pins share the earliest tap of the tree and still reach
-  their targets 0.22 to 0.42 ns late; the planned mend delays the core tree
-  behind the clock input repeater.
+  their targets 0.22 to 0.42 ns late. The flow's ECO clock round now delays
+  the core tree behind the clock input repeater in that case, but the top
+  has not been laid out and signed off with it
+  (``runs/2026-12-24-core-tree-delay.rst``).
 - Area. The die, 5.054 mm2, is larger than the area goal of 4.5 mm2. At
   the goal the east strip would be 193 um wide for about 816 wires and the
   band's rows 77% full, and global routing overflowed

@@ -495,3 +495,25 @@ and hold at the fast corner with minimum RC. Area is the die.
      - 0 (sign-off DRC)
      - 1,835.52 x 2,753.52
      - ``2026-12-24-sector-clock-taps.rst``
+   * - rebuild from sources, sector
+     - 8eda095 flow, 0cd5cf3 ECO scripts
+     - ``bbv_sector``
+     - sign-off, SIGNOFF PASS (database byte-identical to release 1.3's)
+     - +0.041
+     - 0.00
+     - +0.052
+     - 0
+     - 0 (sign-off DRC)
+     - 1,495.68 x 476.28 (sector)
+     - ``2026-12-24-core-tree-delay.rst``
+   * - core tree delayed behind the clock input repeater
+     - 0cd5cf3
+     - ``bbv_top``
+     - ECO stage, clock round done, setup round running; not finished
+     -
+     -
+     -
+     -
+     -
+     - 1,835.52 x 2,753.52
+     - ``2026-12-24-core-tree-delay.rst``

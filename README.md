@@ -31,6 +31,15 @@ and meets setup (+0.057 ns), but misses hold by 0.014 ns at three
 `summary_data` outputs at the fast corner. Every figure
 in the table comes from release 1.3 unless its last column says otherwise.
 
+Since release 1.3 the ECO's clock round delays the core clock tree behind
+the clock input repeater when every sector pin is late on it (0cd5cf3,
+`runs/2026-12-24-core-tree-delay.rst`). On the routed top it brought the
+pins from 0.22 to 0.42 ns late to between 0.05 ns early and 0.13 ns late.
+The top's layout from its ECO stage onwards has not been finished or signed
+off with it, so make at the current commit reruns the ECO stages of both
+levels (the sector's database comes out byte-identical) and gives a top
+that differs from release 1.3's.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | maps judged | one every 72 cycles | 72.0 cycles a map | bench `workload` |
@@ -72,8 +81,9 @@ detailed routing, 40 of ECO rounds and 37 of the last ECO stage, which ran
 a second time after a first run was stopped by an edit of its script
 (`runs/2026-12-24-sector-clock-taps.rst`).
 The steps of `make signoff` ran as separate targets, not as one command.
-Commits after 8eda095 change a comment of `abstract.tcl`, documents and the
-pending list, none of them a flow input that changes a result. The
+Of the commits after 8eda095, b0dd6ab and 02ca6ff change a comment of
+`abstract.tcl`, documents and the pending list, and 0cd5cf3 changes the ECO
+scripts, which changes the top from its ECO stage onwards. The
 hand-off views are those of `make handoff` on this build
 (`doc/integration.rst`).
 
@@ -106,13 +116,11 @@ last ECO stage; CI on the placed sector's views.
 
 Open:
 - top setup: `u_sector0/scan_out[2]` to `scan_out[2]` misses by 0.213 ns
-  in func and mbist at the slow corner. All four sector clock pins hang on
-  the clock input repeater, the earliest tap, and still reach their
-  targets 0.22 to 0.42 ns late, since the top's registers are clocked at
-  2.475 ns on the ECO's extraction; this output path loses that time. The
-  next step is to delay the core tree behind the repeater, by about
-  0.32 ns, in the ECO's clock round ahead of its setup and hold rounds, and
-  lay out the top again from its ECO stage (`signoff/pending`);
+  in func and mbist at the slow corner in release 1.3, because all four
+  sector clock pins reach their targets 0.22 to 0.42 ns late on the clock
+  input repeater. The clock round now delays the core tree behind the
+  repeater (0cd5cf3); the top's ECO stage, the stages after it and its
+  sign-off are still to run on that layout (`signoff/pending`);
 - flat timing: hold -0.014 ns at the fast corner at three `summary_data`
   output ports (TNS -0.051 ns), where the top's own sign-off meets hold;
   not traced (`signoff/pending`);
