@@ -94,9 +94,11 @@ routed. ``design_is_routed`` then failed and stopped the stage::
     ECO cells: 0, nets routed again: 0
     Error: eco_round.tcl, 496 nets are left unrouted
 
-Its input, the first pass's database, reads as routed. The same steps on
-it, less the constraints, parasitics and fill, left it routed, so the
-cause was not found. A round that changes nothing now copies its input to
+Its input, the first pass's database, reads as routed. In a scratch
+session the same placement, route, fill and antenna steps on it left it
+routed, once without timing and once with the slow Liberty, the extraction
+and the func constraints read as the round reads them, so the cause was
+not found. A round that changes nothing now copies its input to
 its output and stops before the incremental route. Release 1.3's ECO
 stage did not meet this, since its one clock pass read its input from the
 detailed route and its later rounds each changed cells.
@@ -104,9 +106,26 @@ detailed route and its later rounds each changed cells.
 Not finished
 ------------
 
-At the time of this record the top's ECO stage was in its setup round
-(273 cells, 773 nets routed again, 8 antenna diodes). Its hold rounds,
-the last ECO stage, the GDS, the views, the top's sign-off, flat timing
-and the project's checks on the new netlist have not run on this layout.
+The setup round changed 273 cells and routed 773 nets again, with 8
+antenna diodes. The fast func hold round that followed read, on its fresh
+extraction, worst setup +2.18 ns and worst hold +0.05 ns at the fast
+corner, and changed nothing, so it passed its input on as the mend above
+intends. The shift hold rounds changed 54 cells at the fast corner and
+none at the slow one.
+
+The last ECO stage's check read the pins on its own extraction::
+
+    Block clock pin u_sector0/clk: arrival 1.521 ns, target 1.370 ns, +0.151 ns off, at the slow corner
+    Block clock pin u_sector1/clk: arrival 1.500 ns, target 1.370 ns, +0.130 ns off, at the slow corner
+    Block clock pin u_sector2/clk: arrival 1.426 ns, target 1.370 ns, +0.056 ns off, at the slow corner
+    Block clock pin u_sector3/clk: arrival 1.340 ns, target 1.370 ns, -0.030 ns off, at the slow corner
+
+Its first setup round read worst setup -0.698 ns at
+``u_matcher.pair_matched[75]`` in func at the slow corner (24 endpoints,
+TNS -3.45 ns) and sized 26 cells, after which the estimate on the old
+extraction was +0.05 ns. The rest of that stage, the GDS, the views, the
+top's sign-off, flat timing and the project's checks on the new netlist
+had not run when the work stopped, so ``scan_out[2]``'s slack on this
+layout is not known.
 The figures of release 1.3 therefore stand in the README, and the
 sector's sign-off above is the only sign-off of this build.
